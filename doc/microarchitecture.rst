@@ -1,0 +1,345 @@
+Microarchitecture
+=================
+
+This note fixes the units of ``gse``, their instance names and the signals between them. The external behaviour is
+in the interface specification. Types come from ``gse_pkg``. Every unit has ``clk`` (``core_clk``), ``rst_n``
+(the synchronized core reset, active low, synchronous) and ``test_mode`` (``scan_mode``, for its clock gates).
+Units that own a port's ready or valid register also get ``port_rst_n``, which asserts one cycle before ``rst_n``
+and releases with it.
+
+Conventions
+-----------
+
+- Streams are valid/ready. A beat moves in a cycle with both high. Valid and payload hold until taken.
+- A "pulse" is high for one cycle per event and comes from a register.
+- Lane ``l`` of a bundle carries element ``LANES * k + l`` of the descriptor, for bundle ``k``. ``lane_valid``
+  masks lanes that carry no element (past the end, or a dropped element).
+- Word address ``waddr`` is byte address bits 36:3. Burst address ``line`` is byte address bits 36:6, which is
+  ``burst_t`` ({rank, row, col, bank, subch}).
+- Gather lines are numbered in order over all gathers. Line ``L`` uses assembly slot ``L mod 64``. Element ``i``
+  of a descriptor goes to word ``i mod 8`` of the descriptor's line ``i / 8``.
+- Every register group of 16 flops or more with an enable sits behind a ``gse_clock_gate``.
+- No unit reads an SRAM word that it has not written since reset, or it ignores the value.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - ports
+   * - ``gse_sram_64x256``
+     - ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``. One access per cycle. A read
+       (``ce`` and not ``we``) gives ``rdata`` in the next cycle, and ``rdata`` then holds until the next read.
+       Macro instance ``u_ram`` (fakeram7_64x256).
+   * - ``gse_rf_128x64``
+     - ``clk``, ``wen``, ``waddr[6:0]``, ``wdata[63:0]``, ``ren``, ``raddr[6:0]``, ``rdata[63:0]``. One write
+       and one read per cycle. A read gives ``rdata`` in the next cycle. A read of the address written in the
+       same cycle returns the old word. Macro instance ``u_ram`` (fakeregfile_128x64), both clocks ``clk``.
+   * - ``gse_clock_gate``
+     - ``clk``, ``rst_n``, ``enable``, ``test_enable``, ``gclk``. The gate opens for ``enable`` or while
+       ``rst_n`` is low, so gated groups are reset; ``test_enable`` opens it in test. Kit cell ICGx2 (SLVT).
+   * - ``gse_sync``
+     - parameter ``STAGES``; ``clk``, ``rst_n``, ``d``, ``q``. Plain flop chain. 3 stages into ``core_clk``, 2
+       into ``apb_clk``.
+   * - ``gse_reset_sync``
+     - parameter ``STAGES``; ``clk``, ``rst_in_n`` (raw port), ``test_mode``, ``rst_n``, ``port_rst_n``.
+
+Instances
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - macros inside
+   * - ``u_core_reset``, ``u_apb_reset``
+     - ``gse_reset_sync``
+     -
+   * - ``u_host_if``
+     - ``host_if``
+     -
+   * - ``u_desc_queue``
+     - ``desc_queue``
+     -
+   * - ``u_addr_gen``
+     - ``addr_gen``
+     -
+   * - ``u_index_fetch``
+     - ``index_fetch``
+     - ``u_ring.u_ram``
+   * - ``u_coalescer``
+     - ``coalescer``
+     - ``u_md_pos.u_ram`` (MD0), ``u_md_slot.u_ram`` (MD1)
+   * - ``u_read_path``
+     - ``read_path``
+     -
+   * - ``u_assembly``
+     - ``assembly``
+     - ``u_bank0.u_ram`` to ``u_bank3.u_ram`` (ASM0 to ASM3)
+   * - ``u_wcb``
+     - ``wcb``
+     - ``u_data_lo.u_ram`` (WCB0, words 0 to 3), ``u_data_hi.u_ram`` (WCB1, words 4 to 7)
+   * - ``u_write_path``
+     - ``write_path``
+     -
+   * - ``u_apb_regs``
+     - ``apb_regs``
+     -
+
+Signals between units
+---------------------
+
+host_if
+~~~~~~~
+
+Owns the port registers of ``host_desc``, ``host_wr``, ``host_rd`` and ``host_cpl``. Receivers use a registered
+ready and a two-entry skid buffer. Senders use an output register whose load enable is the port's ready (or the
+register being empty), backed by one spare register, so the internal ready is a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signal
+     - peer
+     - meaning
+   * - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - desc_queue
+     - descriptors in arrival order
+   * - ``wd_valid``, ``wd_ready``, ``wd_data[511:0]``
+     - addr_gen
+     - scatter data lines
+   * - ``ln_valid``, ``ln_ready``, ``ln_data[511:0]``, ``ln_last``, ``ln_error``
+     - assembly
+     - dense gather lines
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data[15:0]``
+     - desc_queue
+     - completions (``cpl_t``)
+   * - ``gather_done``, ``gather_error``
+     - desc_queue
+     - pulse one cycle after a line with ``host_rd_last`` is taken on ``host_rd``; error if any line of that
+       descriptor had ``host_rd_error``
+   * - ``cpl_taken``
+     - apb_regs
+     - pulse per completion taken on ``host_cpl``
+
+desc_queue
+~~~~~~~~~~
+
+Holds eight descriptors and the list of descriptors in execution (at most 16). It starts a descriptor by passing
+it to addr_gen when the ordering rules allow, and sends completions in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signal
+     - peer
+     - meaning
+   * - ``exec_valid``, ``exec_ready``, ``exec_desc`` (``desc_t``)
+     - addr_gen
+     - the next valid descriptor to execute; invalid kinds never go to addr_gen
+   * - ``gather_done``, ``gather_error``
+     - host_if
+     - oldest gather in execution completes
+   * - ``scatter_done``, ``scatter_error``
+     - write_path
+     - oldest scatter in execution completes
+   * - ``halt``
+     - apb_regs
+     - start nothing new
+   * - ``busy``, ``queued[3:0]``
+     - apb_regs
+     - status
+
+Start rules: a descriptor starts when no descriptor of the other direction is in execution, an indexed one only
+when no scatter is in execution, and an invalid one only when nothing is in execution (it then completes at once).
+
+addr_gen
+~~~~~~~~
+
+Runs one descriptor at a time and generates ``LANES`` elements per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - signal
+     - peer
+     - meaning
+   * - ``exec_*``
+     - desc_queue
+     - descriptor to run
+   * - ``ixs_valid``, ``ixs_ready``, ``ixs_list[36:0]``, ``ixs_count[16:0]``
+     - index_fetch
+     - start an index list: byte address and number of indices (1 to 65,536)
+   * - ``ix_valid``, ``ix_ready``, ``ix_lane_valid[LANES]``, ``ix_index[LANES][31:0]``, ``ix_flag[LANES]``
+     - index_fetch
+     - indices in bundles aligned as the elements are; ``ix_flag`` marks an index whose word was uncorrectable
+   * - ``g_valid``, ``g_ready``, ``g_lane_valid[LANES]``, ``g_waddr[LANES][33:0]``, ``g_slot[LANES][5:0]``,
+       ``g_word[LANES][2:0]``
+     - coalescer
+     - gather elements; a bundle may have no valid lane only if every element in it was dropped
+   * - ``hold_valid``, ``hold_down``, ``hold_line[30:0]``
+     - coalescer
+     - frontier of a contiguous or strided gather: the burst of the next element to be generated and the
+       direction (``hold_down`` for a negative stride). Low for indexed gathers, between descriptors, and while
+       addr_gen waits for an assembly slot, so a held entry can never block the line that frees the slot.
+   * - ``li_valid``, ``li_ready``, ``li_count[3:0]``, ``li_error``, ``li_last``
+     - assembly
+     - one per gather line, in line order, after the line's elements have been sent: number of elements sent to
+       the coalescer for it (0 to 8), whether an element was dropped, last line of the descriptor
+   * - ``line_free``
+     - assembly
+     - pulse per line delivered; addr_gen keeps at most 64 lines open
+   * - ``wd_*``
+     - host_if
+     - scatter data lines
+   * - ``s_valid``, ``s_ready``, ``s_lane_valid[LANES]``, ``s_waddr[LANES][33:0]``, ``s_data[LANES][63:0]``,
+       ``s_last``, ``s_error``
+     - wcb
+     - scatter elements; the descriptor's last bundle has ``s_last`` (it may have no valid lane) and ``s_error``
+       when the descriptor dropped an element
+
+index_fetch
+~~~~~~~~~~~
+
+Fetches the index list ahead of use into a ring of 32 bursts (512 indices) in ``u_ring`` and streams the indices.
+Bursts are requested whole; the words before the list's start and past its end are skipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - signal
+     - peer
+     - meaning
+   * - ``ixs_*``, ``ix_*``
+     - addr_gen
+     - see above
+   * - ``aux_valid``, ``aux_line[30:0]``, ``aux_tag[7:0]``, ``aux_grant``
+     - coalescer
+     - read request for one ring burst, tag ``{3'b100, slot}``; held until ``aux_grant``
+   * - ``ird_valid``, ``ird_slot[4:0]``, ``ird_data[511:0]``, ``ird_err[7:0]``
+     - read_path
+     - returned burst, corrected, with one flag per uncorrectable word
+
+coalescer
+~~~~~~~~~
+
+Row-hit table of 32 entries, merge of ``LANES`` elements per cycle, recent-bank list of 16, rank selector, 128
+gather tags, and the metadata RFs ``u_md_pos`` and ``u_md_slot``, written at address ``tag`` in the cycle after
+the grant. An entry holds at most eight elements of one burst, at most two of them in one assembly bank (bank of
+word ``j`` of slot ``s`` is ``(j + s) mod 4``). It owns the request port registers.
+
+Auxiliary requests come from three sources: 0 write_path (writes), 1 wcb (read-merge-rewrite reads), 2 index_fetch
+(index reads). They are candidates of the rank selector ahead of table entries, in that order. The source holds
+its request until its ``aux_grant`` pulse, which comes one cycle after the grant. The selector ignores a source in
+the cycle of its pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - signal
+     - peer
+     - meaning
+   * - ``g_*``, ``hold_*``
+     - addr_gen
+     - elements and frontier
+   * - ``aux_valid[2:0]``, ``aux_line[3][30:0]``, ``aux_tag[3][7:0]``, ``aux_grant[2:0]``
+     - write_path, wcb, index_fetch
+     - auxiliary requests; source 0 is a write
+   * - ``rq_granted``, ``rq_write``, ``rq_tag[7:0]``
+     - read_path
+     - pulse one cycle after each grant, with the request's kind and tag
+   * - ``md_ren``, ``md_raddr[6:0]``, ``md_rdata[127:0]``
+     - read_path
+     - metadata read port: ``md_rdata[63:0]`` from MD0 (eight ``md_pos_t``, element ``k`` in byte ``k``) and
+       ``md_rdata[127:64]`` from MD1 (eight ``md_slot_t``), valid the cycle after ``md_ren``
+   * - ``tag_free``, ``tag_free_id[6:0]``
+     - read_path
+     - pulse when a gather tag's metadata has been read and may be reused
+   * - ``mc_rank_avail``, ``mc_req_*``
+     - ports
+     - the request port
+   * - ``busy``
+     - top
+     - an entry or a gather tag is in use
+
+Tags on ``mc_req_tag``: gather ``{1'b0, tag[6:0]}``, index ``{3'b100, slot[4:0]}``, read-merge-rewrite
+``{2'b11, line[5:0]}``. Writes carry the write-combine line too, which nothing uses.
+
+read_path and assembly
+~~~~~~~~~~~~~~~~~~~~~~
+
+read_path owns ``mc_rd_ready`` and the ``mc_rd`` port registers, decodes the eight codewords, and keeps the
+outstanding flag of every read tag (set by ``rq_granted`` with ``rq_write`` low, cleared on return). A beat with
+a tag that is not outstanding is dropped and counted. Gather bursts read their metadata and write their words into
+the assembly banks, at most four per cycle (one per bank). Index and read-merge-rewrite bursts go to their units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - signal
+     - peer
+     - meaning
+   * - ``ird_*``
+     - index_fetch
+     - index burst
+   * - ``rmw_valid``, ``rmw_line[5:0]``, ``rmw_data[511:0]``, ``rmw_err[7:0]``
+     - wcb
+     - read-merge-rewrite burst for write-combine line ``rmw_line``; wcb always takes it
+   * - ``ecc_corrected[3:0]``, ``ecc_uncorrectable[3:0]``, ``rd_dropped``
+     - apb_regs
+     - events per cycle
+   * - ``li_*``, ``line_free``
+     - addr_gen (assembly)
+     - line information and slot release
+   * - ``ln_*``
+     - host_if (assembly)
+     - dense lines in order
+
+wcb and write_path
+~~~~~~~~~~~~~~~~~~
+
+wcb holds 64 fully associative lines (``u_data_lo``, ``u_data_hi``), word enables and error flags in flops, and
+the merge register. A completed line goes straight to write_path. A partial line is read from DRAM (source 1),
+merged, and then written. At ``s_last`` every line is flushed. write_path encodes (poisoning flagged words),
+stages four lines, requests their writes (source 0) and sends the data on ``mc_wr`` in grant order. It owns the
+``mc_wr`` port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - signal
+     - peer
+     - meaning
+   * - ``s_*``
+     - addr_gen
+     - scatter elements
+   * - ``aux_*`` (source 1), ``rmw_*``
+     - coalescer, read_path
+     - read-merge-rewrite reads and their data
+   * - ``aux_*`` (source 0)
+     - coalescer
+     - write requests
+   * - ``scatter_done``, ``scatter_error``
+     - desc_queue
+     - pulse when the oldest scatter's last write has been granted and its data taken on ``mc_wr``
+   * - ``mc_wr_*``
+     - ports
+     - write data
+
+apb_regs
+~~~~~~~~
+
+APB side in ``apb_clk``, registers and counters in ``core_clk``, request and acknowledge handshake with held data
+between them. Inputs ``busy`` (OR of the units' busy flags), ``queued``, ``ecc_corrected``,
+``ecc_uncorrectable``, ``rd_dropped``, ``cpl_taken``; output ``halt``.

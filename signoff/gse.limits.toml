@@ -1,0 +1,89 @@
+# Fredonia-GSE, flat block on ASAP7, long-life grade at 800 MHz
+kind = "block"
+kit = "asap7"
+cells = 100000                   # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 3                  # static drop per rail
+
+[power]
+macro_mw = { fakeram7_64x256 = 2.5, fakeregfile_128x64 = 2.5 }
+
+[routing]
+top_layer = "M7"                 # signals on M1 to M7
+top_supply_layer = "M9"          # M8 and M9 for power
+
+[timing]
+max_slew_ns = 0.100              # data nets; clock nets are held to 60 ps by the grade
+
+# Functional mode: core_clk 800 MHz, apb_clk 100 MHz asynchronous
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.040]
+
+[[timing.clock]]
+name = ["apb_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.040]
+
+# Scan shift at 100 MHz on both clocks
+[[timing.clock]]
+name = ["core_clk", "apb_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.040]
+
+# Port budgets, counted from the mean clock arrival at the port registers
+[[timing.port]]
+name = ["mc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["host_*"]
+modes = ["func"]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.690]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["apb_p*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Clocks, resets, test ports, and every port in shift mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Sustained throughput and latency from the bench's workload run
+[[goal]]
+figure = "bench_gather_elements_per_kcycle"
+min = 4000
+
+[[goal]]
+figure = "bench_column_requests_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_dense_lines_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_wc_merges_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_read_to_line_cycles"
+max = 10
