@@ -404,14 +404,34 @@ several ``apb_clk`` cycles after the access phase begins. Registers are 32 bits,
      - completions taken on ``host_cpl``; wraps; a write clears it
 
 A write to a read-only register is ignored. An access to any other address answers ``apb_pslverr`` and reads 0.
-Counters count every event, also several in one cycle.
+Counters count every event, also several in one cycle. ``CORRECTED`` and ``UNCORRECTABLE`` count all eight words
+of every ``mc_rd`` beat whose tag is outstanding, whether an element uses the word or not.
 
 Resets
 ------
 
-Each reset acts on its own clock domain. Both clocks must run while a reset is asserted, which must last at least
-four cycles of its clock. The logic leaves reset three ``core_clk`` cycles (two ``apb_clk`` cycles) after the
-reset input rises, and no port accepts a transfer before then.
+Each reset acts on its own clock domain and is synchronized there, so it takes effect a few cycles after the
+input changes. Both clocks must run while a reset is asserted, which must last at least four cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``core_rst_n``
+     - ``apb_rst_n``
+   * - ready and valid outputs cleared, at rising edge
+     - 3rd after the fall
+     - 2nd after the fall
+   * - rest of the domain cleared, at rising edge
+     - 4th after the fall
+     - 3rd after the fall
+   * - first rising edge that can take a transfer (for APB, sample the setup phase)
+     - 5th after the rise
+     - 3rd after the rise
+
+Edges are counted from the first rising edge of the clock after the reset input changes. A transfer taken before
+the outputs are cleared is dropped with the rest of the traffic, and no port accepts a transfer while the logic
+behind it is in reset.
 
 - ``core_rst_n`` alone clears the engine: queued and executing descriptors are dropped without completions, and
   ``CTRL`` and the counters return to their reset values. The DRAM controller shares this reset and abandons the

@@ -234,12 +234,17 @@ coalescer
 Row-hit table of 32 entries, merge of ``LANES`` elements per cycle, recent-bank list of 16, rank selector, 128
 gather tags, and the metadata RFs ``u_md_pos`` and ``u_md_slot``, written at address ``tag`` in the cycle after
 the grant. An entry holds at most eight elements of one burst, at most two of them in one assembly bank (bank of
-word ``j`` of slot ``s`` is ``(j + s) mod 4``). It owns the request port registers.
+word ``j`` of any slot is ``j mod 4``). It owns the request port registers.
+
+The bank does not rotate with the slot. With a rotation, an unaligned contiguous burst puts three of its words in
+one bank and would need a second request, so we keep the bank fixed per word and accept that a transposed gather
+(one word position over eight lines) needs up to four requests per burst.
 
 Auxiliary requests come from three sources: 0 write_path (writes), 1 wcb (read-merge-rewrite reads), 2 index_fetch
 (index reads). They are candidates of the rank selector ahead of table entries, in that order. The source holds
-its request until its ``aux_grant`` pulse, which comes one cycle after the grant. The selector ignores a source in
-the cycle of its pulse.
+its request until its ``aux_grant`` pulse, which comes one cycle after the grant. In the pulse cycle the source
+already withdraws the granted request, and may show its next one (write_path does, so that a write can be granted
+every two cycles). The selector excludes the presented source from the pick that assumes a grant.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,68 @@
+# PHYSICAL FLOW THROUGH PLACEMENT
+GSE_DESIGN ?= design.json
+GSE_BUILD ?= build/gse
+OPENROAD ?= openroad
+YOSYS ?= yosys
+export GSE_DESIGN GSE_BUILD
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_SDC := constraints/gse.func.sdc constraints/grade.tcl
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GSE_DESIGN))
+OPENROAD_RUN = $(OPENROAD) -no_init -threads 4 -exit
+
+# A stage reruns when the content of its inputs changes. Its stamp holds their checksums and is rewritten only then.
+define stamp
+@mkdir -p $(GSE_BUILD)/logs
+@md5sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(GSE_BUILD)/synth.md5: FORCE
+	$(call stamp,$(GSE_DESIGN) $(RTL_FILES) flow/synth.tcl flow/settings.tcl)
+$(GSE_BUILD)/synth.v: $(GSE_BUILD)/synth.md5
+	$(YOSYS) -c flow/synth.tcl > $(GSE_BUILD)/logs/synth.log 2>&1 || (tail -20 $(GSE_BUILD)/logs/synth.log; exit 1)
+
+$(GSE_BUILD)/floorplan.md5: $(GSE_BUILD)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON))
+$(GSE_BUILD)/macros.md5: $(GSE_BUILD)/floorplan.odb FORCE
+	$(call stamp,$< flow/macros.tcl $(FLOW_COMMON))
+$(GSE_BUILD)/pins.md5: $(GSE_BUILD)/macros.odb FORCE
+	$(call stamp,$< flow/pins.tcl $(FLOW_COMMON))
+$(GSE_BUILD)/pdn.md5: $(GSE_BUILD)/pins.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
+$(GSE_BUILD)/scan.md5: $(GSE_BUILD)/pdn.odb FORCE
+	$(call stamp,$< flow/scan.tcl $(FLOW_COMMON))
+$(GSE_BUILD)/global_place.md5: $(GSE_BUILD)/scan.odb FORCE
+	$(call stamp,$< flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC))
+$(GSE_BUILD)/place.md5: $(GSE_BUILD)/global_place.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/picture.py $(FLOW_COMMON) $(FLOW_SDC))
+
+# OpenROAD reads its script as it goes, so each run takes a copy that later edits cannot reach.
+$(GSE_BUILD)/%.odb: $(GSE_BUILD)/%.md5
+	cp flow/$*.tcl $(GSE_BUILD)/logs/$*.tcl
+	$(OPENROAD_RUN) $(GSE_BUILD)/logs/$*.tcl > $(GSE_BUILD)/logs/$*.log 2>&1 || (tail -20 $(GSE_BUILD)/logs/$*.log; exit 1)
+
+.PRECIOUS: $(GSE_BUILD)/%.odb $(GSE_BUILD)/%.md5
+.PHONY: FORCE synth floorplan macros pins pdn scan global_place place ci-flow check-floorplan check-floorplan-selftest
+FORCE:
+
+synth: $(GSE_BUILD)/synth.v
+floorplan macros pins pdn scan global_place place: %: $(GSE_BUILD)/%.odb
+
+# CI
+# Synthesis through global placement, the early sign-off on the placed database, and the floorplan check.
+ci-flow: $(GSE_BUILD)/global_place.odb
+	signoff run signoff/gse.toml --early $(GSE_BUILD)/global_place.odb
+	$(MAKE) check-floorplan check-floorplan-selftest
+
+check-floorplan: $(GSE_BUILD)/global_place.odb
+	CHECK_ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on a database with a write-combine macro turned to face the die edge.
+check-floorplan-selftest: $(GSE_BUILD)/global_place.odb
+	@if CHECK_ODB=$< CHECK_EDIT=tests/cases/floorplan_wcb_facing_west.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	    > $(GSE_BUILD)/logs/check_floorplan_selftest.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "FAIL macro orientation" $(GSE_BUILD)/logs/check_floorplan_selftest.log || \
+	    (echo "check_floorplan failed for another reason"; tail -20 $(GSE_BUILD)/logs/check_floorplan_selftest.log; exit 1)
+	@echo "check_floorplan rejects the bad case"

@@ -1,0 +1,40 @@
+source flow/common.tcl
+read_db $build/pins.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# The M2 rails run parallel to the M8 straps, and a via stack from a rail to M9 would short the strap of the other
+# net above it. The rails therefore rise through sparse M5 straps, which also carry the mesh over the macros.
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $macro_strap_width -pitch $core_strap_pitch -offset [expr {$core_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRID
+# The SRAM supply pins are horizontal M4 bars, crossed by M5 straps that rise to the M8 mesh.
+define_pdn_grid -name macros -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 4}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8}
+
+pdngen
+
+# CHECKS
+# The kit gives M8 and M9 no resistance, which stops the grid check. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net -floorplanning -error_file $reports/pdn_$net.rpt]} { error "$net has unconnected parts" }
+}
+write_db $build/pdn.odb

@@ -1,0 +1,26 @@
+// Reset synchronizer with an early port reset and a test-mode bypass.
+module gse_reset_sync #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_n,
+  output logic port_rst_n
+);
+
+  // Assertion is synchronous too, because the scan flops of the kit have no asynchronous pins.
+  // The clock must therefore run while the raw reset is low.
+  logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clk) begin
+    chain <= {chain[STAGES-2:0], rst_in_n};
+  end
+
+  // PORT RESET
+  // The port reset takes the raw reset one stage earlier and holds until the last stage releases.
+  assign port_rst_n = (chain[STAGES-2] & chain[STAGES-1]) | test_mode;
+
+  assign rst_n = chain[STAGES-1] | test_mode;
+
+endmodule

@@ -1,0 +1,594 @@
+// Write-combine buffer that merges scatter elements into 64-byte lines for the write path.
+module wcb #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+
+  // SCATTER ELEMENTS
+  input  logic                   s_valid,
+  output logic                   s_ready,
+  input  logic [LANES-1:0]       s_lane_valid,
+  input  logic [LANES-1:0][33:0] s_waddr,
+  input  logic [LANES-1:0][63:0] s_data,
+  input  logic                   s_last,
+  input  logic                   s_error,
+
+  // MERGE READS (AUXILIARY SOURCE 1)
+  output logic                   aux_valid,
+  output logic [30:0]            aux_line,
+  output logic [7:0]             aux_tag,
+  input  logic                   aux_grant,
+
+  input  logic                   rmw_valid,
+  input  logic [5:0]             rmw_line,
+  input  logic [511:0]           rmw_data,
+  input  logic [7:0]             rmw_err,
+
+  // LINES TO THE WRITE PATH
+  output logic                   wl_valid,
+  output logic                   wl_end,          // end of descriptor, no data
+  output logic                   wl_error,
+  output logic [30:0]            wl_line,
+  output logic [5:0]             wl_slot,
+  output logic                   wl_release,      // free wl_slot when the write is granted
+  output logic [511:0]           wl_data,
+  output logic [7:0]             wl_poison,
+  input  logic                   wl_credit,
+  input  logic                   slot_free,
+  input  logic [5:0]             slot_free_id,
+  output logic [30:0]            victim_line,
+  input  logic                   victim_pending
+);
+
+  localparam int LINES = 64;
+  localparam int CREDITS = 4;          // staging lines of the write path
+  localparam int EVICT_LEVEL = 56;     // partial lines that start an eviction
+
+  // LOWEST SET BIT
+  function automatic logic [LINES-1:0] lowest_set(input logic [LINES-1:0] vector);
+    logic [LINES-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < LINES; i++) begin
+      below[i] = below[i-1] | vector[i-1];
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [LINES-1:0] onehot);
+    logic [5:0] index;
+    index = '0;
+    for (int i = 0; i < LINES; i++) begin
+      index |= onehot[i] ? 6'(i) : 6'd0;
+    end
+    return index;
+  endfunction
+
+  // INPUT BUFFER
+  typedef struct packed {
+    logic                   last;
+    logic                   error;
+    logic [LANES-1:0][33:0] waddr;
+    logic [LANES-1:0][63:0] data;
+  } bundle_t;
+
+  bundle_t          incoming;
+  bundle_t          head;
+  bundle_t          skid;
+  logic [LANES-1:0] skid_lane_valid;
+  logic             head_valid;
+  logic             skid_valid;
+  logic             head_pop;
+  logic             accept;
+  logic             head_load;
+  logic             skid_load;
+  logic             head_valid_next;
+  logic             skid_valid_next;
+  logic [LANES-1:0] remaining;        // lanes of the head bundle not yet merged
+  logic             consume;
+  logic [LANES-1:0] consumed;
+  logic             gclk_head;
+  logic             gclk_skid;
+
+  assign incoming = '{last: s_last, error: s_error, waddr: s_waddr, data: s_data};
+  assign accept = s_valid & s_ready;
+  assign head_load = skid_valid ? head_pop : accept & (!head_valid | head_pop);
+  assign skid_load = accept & (skid_valid ? head_pop : head_valid & !head_pop);
+  assign head_valid_next = skid_valid | (head_valid & !head_pop) | accept;
+  assign skid_valid_next = skid_valid ? !head_pop | accept : accept & head_valid & !head_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      s_ready <= 1'b0;
+      remaining <= '0;
+    end else begin
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+      s_ready <= !(head_valid_next & skid_valid_next);
+      if (head_load) begin
+        remaining <= skid_valid ? skid_lane_valid : s_lane_valid;
+      end else if (consume) begin
+        remaining <= remaining & ~consumed;
+      end
+    end
+  end
+
+  gse_clock_gate u_cg_head (.clk(clk), .rst_n(rst_n), .enable(head_load), .test_enable(test_mode), .gclk(gclk_head));
+  gse_clock_gate u_cg_skid (.clk(clk), .rst_n(rst_n), .enable(skid_load), .test_enable(test_mode), .gclk(gclk_skid));
+
+  always_ff @(posedge gclk_head) begin
+    head <= skid_valid ? skid : incoming;
+  end
+
+  always_ff @(posedge gclk_skid) begin
+    skid <= incoming;
+    skid_lane_valid <= s_lane_valid;
+  end
+
+  // ENTRY STATE
+  logic [LINES-1:0]       entry_valid;
+  logic [LINES-1:0]       entry_locked;     // merge read issued, free again when its write is granted
+  logic [LINES-1:0][7:0]  entry_we;
+  logic [30:0]            entry_line [LINES];
+  logic [6:0]             partial_count;    // valid entries that are not locked
+
+  // MERGE REGISTER
+  logic                   merge_valid;
+  logic [30:0]            merge_line;
+  logic [7:0]             merge_we;
+  logic [7:0][63:0]       merge_data;
+
+  logic [LANES-1:0][30:0] lane_line;
+  logic [LANES-1:0][2:0]  lane_word;
+  logic [LANES-1:0]       active;
+  logic [LANES-1:0]       in_merge;
+  logic [LANES-1:0]       other;
+  logic [LANES-1:0]       first_other;
+  logic [LANES-1:0]       in_new;
+  logic [30:0]            new_line;
+  logic [7:0]             merge_add_we;
+  logic [7:0]             new_we;
+  logic [7:0]             merged_we;
+  logic                   flush_now;
+  logic                   retire_need;
+  logic                   stall;
+  logic                   retire;
+  logic                   restart;
+  logic [7:0]             merge_word_load;
+  logic [7:0][63:0]       new_data;
+  logic [7:0][63:0]       retire_data_next;
+  logic [LINES-1:0]       cam_hit;
+  logic                   merge_line_load;
+  logic                   gclk_merge_line;
+  logic [7:0]             gclk_merge_word;
+  logic                   retire_valid;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_line[l] = head.waddr[l][33:3];
+      lane_word[l] = head.waddr[l][2:0];
+    end
+    active = remaining & {LANES{head_valid}};
+
+    // Lanes of the merge line and of the next line
+    for (int l = 0; l < LANES; l++) begin
+      in_merge[l] = active[l] & merge_valid & (lane_line[l] == merge_line);
+    end
+    other = active & ~in_merge;
+    first_other = '0;
+    for (int l = 0; l < LANES; l++) begin
+      first_other[l] = other[l];
+      for (int i = 0; i < l; i++) begin
+        first_other[l] &= !other[i];
+      end
+    end
+    new_line = '0;
+    for (int l = 0; l < LANES; l++) begin
+      new_line |= first_other[l] ? lane_line[l] : 31'd0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      in_new[l] = first_other[l];
+      for (int i = 0; i < l; i++) begin
+        in_new[l] |= first_other[i] & (lane_line[i] == lane_line[l]);
+      end
+      in_new[l] &= other[l];
+    end
+
+    // Word enables
+    merge_add_we = '0;
+    new_we = '0;
+    for (int l = 0; l < LANES; l++) begin
+      merge_add_we |= in_merge[l] ? 8'(1) << lane_word[l] : 8'd0;
+      new_we |= in_new[l] ? 8'(1) << lane_word[l] : 8'd0;
+    end
+    merged_we = merge_we | merge_add_we;
+
+    // Retire the merge line when another line needs the register, when it is full, or at the end.
+    flush_now = head_valid & head.last & ((active & ~in_merge & ~in_new) == '0);
+    retire_need = merge_valid & ((|other) | (&merged_we) | flush_now);
+    stall = retire_need & retire_valid;
+    retire = retire_need & !retire_valid;
+    restart = !merge_valid | retire;
+    consume = head_valid & !stall;
+    consumed = in_merge | in_new;
+    merge_line_load = restart & (|in_new);
+
+    // Later lanes win. The merge register takes the new line on a restart and the merged words otherwise.
+    for (int w = 0; w < 8; w++) begin
+      new_data[w] = head.data[0];
+      retire_data_next[w] = merge_data[w];
+      for (int l = 0; l < LANES; l++) begin
+        if (in_new[l] && lane_word[l] == 3'(w)) begin
+          new_data[w] = head.data[l];
+        end
+        if (in_merge[l] && lane_word[l] == 3'(w)) begin
+          retire_data_next[w] = head.data[l];
+        end
+      end
+    end
+    merge_word_load = stall ? 8'd0 : restart ? new_we : merge_add_we;
+
+    for (int e = 0; e < LINES; e++) begin
+      cam_hit[e] = entry_valid[e] & (entry_line[e] == merge_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_we <= '0;
+    end else if (!stall) begin
+      if (restart) begin
+        merge_valid <= |in_new;
+        merge_we <= new_we;
+      end else begin
+        merge_we <= merged_we;
+      end
+    end
+  end
+
+  gse_clock_gate u_cg_merge_line (
+    .clk(clk), .rst_n(rst_n), .enable(merge_line_load), .test_enable(test_mode), .gclk(gclk_merge_line)
+  );
+
+  always_ff @(posedge gclk_merge_line) begin
+    merge_line <= new_line;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_merge_word
+    gse_clock_gate u_cg (
+      .clk(clk), .rst_n(rst_n), .enable(merge_word_load[w]), .test_enable(test_mode), .gclk(gclk_merge_word[w])
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge gclk_merge_word[w]) begin
+      word <= restart ? new_data[w] : retire_data_next[w];
+    end
+
+    assign merge_data[w] = word;
+  end
+
+  // RETIRE REGISTER
+  logic [30:0]      retire_line;
+  logic [7:0]       retire_we;
+  logic [7:0][63:0] retire_data;
+  logic [LINES-1:0] retire_hit;       // entry of the same line when the line retired
+  logic             retire_reading;   // stored words arrive on rdata
+  logic [LINES-1:0] hit_now;
+  logic             hit_any;
+  logic             hit_locked;
+  logic [7:0]       hit_we;
+  logic [5:0]       hit_index;
+  logic             retire_full;
+  logic             port_free;
+  logic             send_ready;
+  logic             act_send;
+  logic             act_read;
+  logic             act_write;
+  logic             act_alloc;
+  logic             retire_done;
+  logic [7:0]       retire_word_load;
+  logic [511:0]     rdata;
+  logic             gclk_retire_line;
+  logic [7:0]       gclk_retire_word;
+
+  logic             free_valid;
+  logic [5:0]       free_index;
+  logic [2:0]       credit;
+  logic             rmw_pipe_valid;
+  logic             marker_send;
+
+  always_comb begin
+    hit_now = retire_hit & entry_valid;
+    hit_any = |hit_now;
+    hit_locked = |(hit_now & entry_locked);
+    hit_we = '0;
+    for (int e = 0; e < LINES; e++) begin
+      hit_we |= hit_now[e] ? entry_we[e] : 8'd0;
+    end
+    hit_index = encode(hit_now);
+    retire_full = &retire_we;
+
+    // Merge-read data takes the macro port in its arrival cycle and the line output in the next.
+    port_free = !rmw_valid;
+    send_ready = !rmw_pipe_valid & (credit != '0);
+    act_send = retire_valid & !retire_reading & !hit_locked & retire_full & send_ready;
+    act_read = retire_valid & !retire_reading & !hit_locked & !retire_full & hit_any & ((hit_we & ~retire_we) != '0)
+             & port_free;
+    act_write = retire_valid & !retire_reading & !hit_locked & !retire_full & hit_any & ((hit_we & ~retire_we) == '0)
+              & port_free;
+    act_alloc = retire_valid & !retire_reading & !retire_full & !hit_any & free_valid & port_free;
+    retire_done = act_send | act_write | act_alloc;
+
+    for (int w = 0; w < 8; w++) begin
+      retire_word_load[w] = retire | (retire_reading & !retire_we[w]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+      retire_reading <= 1'b0;
+      retire_we <= '0;
+    end else begin
+      retire_valid <= retire | (retire_valid & !retire_done);
+      retire_reading <= act_read;
+      if (retire) begin
+        retire_we <= merged_we;
+      end else if (retire_reading) begin
+        retire_we <= retire_we | hit_we;
+      end
+    end
+  end
+
+  gse_clock_gate u_cg_retire_line (
+    .clk(clk), .rst_n(rst_n), .enable(retire), .test_enable(test_mode), .gclk(gclk_retire_line)
+  );
+
+  always_ff @(posedge gclk_retire_line) begin
+    retire_line <= merge_line;
+    retire_hit <= cam_hit;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_retire_word
+    gse_clock_gate u_cg (
+      .clk(clk), .rst_n(rst_n), .enable(retire_word_load[w]), .test_enable(test_mode), .gclk(gclk_retire_word[w])
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge gclk_retire_word[w]) begin
+      word <= retire_reading ? rdata[64*w +: 64] : retire_data_next[w];
+    end
+
+    assign retire_data[w] = word;
+  end
+
+  // DATA MACROS
+  logic         ram_ce;
+  logic         ram_we;
+  logic [5:0]   ram_addr;
+  logic [255:0] rdata_lo;
+  logic [255:0] rdata_hi;
+
+  assign ram_ce = rmw_valid | act_read | act_write | act_alloc;
+  assign ram_we = act_write | act_alloc;
+  assign ram_addr = rmw_valid ? rmw_line : act_alloc ? free_index : hit_index;
+  assign rdata = {rdata_hi, rdata_lo};
+
+  gse_sram_64x256 u_data_lo (
+    .clk(clk), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata(retire_data[3:0]), .rdata(rdata_lo)
+  );
+
+  gse_sram_64x256 u_data_hi (
+    .clk(clk), .ce(ram_ce), .we(ram_we), .addr(ram_addr), .wdata(retire_data[7:4]), .rdata(rdata_hi)
+  );
+
+  // FREE ENTRY
+  // The pick skips the entry picked last cycle, so it is still free when used even if that one was taken.
+  logic [LINES-1:0] free_pick;
+
+  always_comb begin
+    free_pick = lowest_set(~entry_valid & ~({{(LINES-1){1'b0}}, free_valid} << free_index));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_index <= '0;
+    end else begin
+      free_valid <= |free_pick;
+      free_index <= encode(free_pick);
+    end
+  end
+
+  // EVICTION
+  logic             victim_valid;
+  logic [5:0]       victim_index;
+  logic [5:0]       victim_pointer;   // round-robin start of the victim search
+  logic [LINES-1:0] eligible;
+  logic [LINES-1:0] victim_upper;
+  logic [LINES-1:0] victim_pick;
+  logic [30:0]      victim_pick_line;
+  logic             flushing;
+  logic             evict_want;
+  logic             victim_ok;
+  logic             credit_spare;
+  logic             evict_start;
+  logic             ev_valid;
+  logic [5:0]       ev_slot;
+  logic             gclk_ev_line;
+
+  always_comb begin
+    eligible = entry_valid & ~entry_locked;
+    victim_upper = eligible & ({LINES{1'b1}} << victim_pointer);
+    victim_pick = (|victim_upper) ? lowest_set(victim_upper) : lowest_set(eligible);
+    victim_pick_line = '0;
+    for (int e = 0; e < LINES; e++) begin
+      victim_pick_line |= victim_pick[e] ? entry_line[e] : 31'd0;
+    end
+
+    flushing = head_valid & head.last & (remaining == '0);
+    evict_want = (flushing & !merge_valid & !retire_valid) | (partial_count >= 7'(EVICT_LEVEL));
+    victim_ok = victim_valid & entry_valid[victim_index] & !entry_locked[victim_index]
+              & !(retire_valid & retire_hit[victim_index]);
+    credit_spare = credit > 3'(act_send | marker_send);
+    evict_start = evict_want & victim_ok & (!ev_valid | aux_grant) & credit_spare & !victim_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_valid <= 1'b0;
+      victim_index <= '0;
+      victim_pointer <= '0;
+      ev_valid <= 1'b0;
+      ev_slot <= '0;
+    end else begin
+      victim_valid <= |victim_pick;
+      victim_index <= encode(victim_pick);
+      if (evict_start) begin
+        victim_pointer <= victim_index + 6'd1;
+        ev_valid <= 1'b1;
+        ev_slot <= victim_index;
+      end else if (aux_grant) begin
+        ev_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_line <= victim_pick_line;
+  end
+
+  gse_clock_gate u_cg_ev_line (
+    .clk(clk), .rst_n(rst_n), .enable(evict_start), .test_enable(test_mode), .gclk(gclk_ev_line)
+  );
+
+  always_ff @(posedge gclk_ev_line) begin
+    aux_line <= victim_line;
+  end
+
+  // The granted read is withdrawn in its pulse cycle, so the selector never sees it twice.
+  assign aux_valid = ev_valid & ~aux_grant;
+  assign aux_tag = {gse_pkg::TAG_MERGE, ev_slot};
+
+  // MERGE READ DATA
+  logic [5:0]       rmw_pipe_slot;
+  logic [7:0]       rmw_pipe_we;
+  logic [7:0]       rmw_pipe_err;
+  logic [30:0]      rmw_pipe_line;
+  logic [511:0]     rmw_pipe_data;
+  logic [2:0]       rmw_pending;      // merge reads started and not yet sent on
+  logic             gclk_rmw;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rmw_pipe_valid <= 1'b0;
+    end else begin
+      rmw_pipe_valid <= rmw_valid;
+    end
+  end
+
+  gse_clock_gate u_cg_rmw (.clk(clk), .rst_n(rst_n), .enable(rmw_valid), .test_enable(test_mode), .gclk(gclk_rmw));
+
+  always_ff @(posedge gclk_rmw) begin
+    rmw_pipe_slot <= rmw_line;
+    rmw_pipe_we <= entry_we[rmw_line];
+    rmw_pipe_err <= rmw_err;
+    rmw_pipe_line <= entry_line[rmw_line];
+    rmw_pipe_data <= rmw_data;
+  end
+
+  // LINE OUTPUT
+  logic flush_done;
+
+  always_comb begin
+    flush_done = flushing & !merge_valid & !retire_valid & (partial_count == '0) & (rmw_pending == '0)
+               & !rmw_pipe_valid & (credit != '0);
+    marker_send = flush_done;
+    head_pop = head_valid & ((!head.last & consume & ((remaining & ~consumed) == '0)) | marker_send);
+
+    wl_valid = rmw_pipe_valid | act_send | marker_send;
+    wl_end = marker_send;
+    wl_error = (rmw_pipe_valid & (|rmw_pipe_err)) | (marker_send & head.error);
+    wl_line = rmw_pipe_valid ? rmw_pipe_line : retire_line;
+    wl_slot = rmw_pipe_valid ? rmw_pipe_slot : 6'd0;
+    wl_release = rmw_pipe_valid;
+    for (int w = 0; w < 8; w++) begin
+      wl_data[64*w +: 64] = !rmw_pipe_valid ? retire_data[w]
+                          : rmw_pipe_we[w] ? rdata[64*w +: 64] : rmw_pipe_data[64*w +: 64];
+      wl_poison[w] = rmw_pipe_valid & !rmw_pipe_we[w] & rmw_pipe_err[w];
+    end
+  end
+
+  // ENTRY UPDATE
+  logic [LINES-1:0] alloc_onehot;
+  logic [LINES-1:0] write_onehot;
+  logic [LINES-1:0] drop_onehot;
+  logic [LINES-1:0] lock_onehot;
+  logic [LINES-1:0] release_onehot;
+  logic [LINES-1:0] gclk_entry_line;
+
+  always_comb begin
+    for (int e = 0; e < LINES; e++) begin
+      alloc_onehot[e] = act_alloc & (free_index == 6'(e));
+      write_onehot[e] = act_write & hit_now[e];
+      drop_onehot[e] = act_send & hit_now[e];
+      lock_onehot[e] = evict_start & (victim_index == 6'(e));
+      release_onehot[e] = slot_free & (slot_free_id == 6'(e));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_locked <= '0;
+      partial_count <= '0;
+      credit <= 3'(CREDITS);
+      rmw_pending <= '0;
+    end else begin
+      entry_valid <= (entry_valid | alloc_onehot) & ~drop_onehot & ~release_onehot;
+      entry_locked <= (entry_locked | lock_onehot) & ~release_onehot;
+      partial_count <= partial_count + 7'(act_alloc) - 7'(act_send & hit_any) - 7'(evict_start);
+      credit <= credit + 3'(wl_credit) - 3'(act_send | marker_send) - 3'(evict_start);
+      rmw_pending <= rmw_pending + 3'(evict_start) - 3'(rmw_pipe_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LINES; e++) begin
+      if (alloc_onehot[e] | write_onehot[e]) begin
+        entry_we[e] <= retire_we;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < LINES; e++) begin : g_entry_line
+    gse_clock_gate u_cg (
+      .clk(clk), .rst_n(rst_n), .enable(alloc_onehot[e]), .test_enable(test_mode), .gclk(gclk_entry_line[e])
+    );
+
+    logic [30:0] line;
+
+    always_ff @(posedge gclk_entry_line[e]) begin
+      line <= retire_line;
+    end
+
+    assign entry_line[e] = line;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!rmw_valid || (entry_valid[rmw_line] && entry_locked[rmw_line]));
+      assert (!slot_free || (entry_valid[slot_free_id] && entry_locked[slot_free_id]));
+      assert (credit <= 3'(CREDITS));
+      assert (!(retire_valid && hit_any && (hit_now & (hit_now - 1'b1)) != '0));
+    end
+  end
+
+endmodule

@@ -1,0 +1,1518 @@
+module gse_tb;
+  import gse_tb_pkg::*;
+  import gse_ref_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic apb_clk;
+  logic core_rst_n;
+  logic apb_rst_n;
+  real  core_period_ns;
+  real  apb_period_ns;
+
+  // HOST LINK
+  logic         host_desc_valid;
+  logic         host_desc_ready;
+  logic [127:0] host_desc_data;
+  logic         host_wr_valid;
+  logic         host_wr_ready;
+  logic [511:0] host_wr_data;
+  logic         host_rd_valid;
+  logic         host_rd_ready;
+  logic [511:0] host_rd_data;
+  logic         host_rd_last;
+  logic         host_rd_error;
+  logic         host_cpl_valid;
+  logic         host_cpl_ready;
+  logic [15:0]  host_cpl_data;
+
+  // CONTROLLER
+  logic         mc_req_valid;
+  logic         mc_req_grant;
+  logic         mc_req_write;
+  logic [1:0]   mc_req_rank;
+  logic         mc_req_subch;
+  logic [4:0]   mc_req_bank;
+  logic [15:0]  mc_req_row;
+  logic [6:0]   mc_req_col;
+  logic [7:0]   mc_req_tag;
+  logic [3:0]   mc_rank_avail;
+  logic         mc_rd_valid;
+  logic         mc_rd_ready;
+  logic [7:0]   mc_rd_tag;
+  logic [575:0] mc_rd_data;
+  logic         mc_wr_valid;
+  logic         mc_wr_ready;
+  logic [575:0] mc_wr_data;
+
+  // APB AND TEST
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+
+  gse dut (.*);
+
+  gse_mc_model u_mc (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .*
+  );
+
+  gse_ref_model model;
+
+  // RUN STATE
+  string       test_name;
+  int unsigned seed;
+  int unsigned lanes;
+  int unsigned errors;
+  int unsigned error_limit;             // errors printed in full
+  longint      edge_count;
+  longint      run_limit;
+
+  // HOST SIDE STATE
+  int unsigned  desc_valid_percent;
+  int unsigned  wr_valid_percent;
+  int unsigned  rd_ready_percent;
+  int unsigned  cpl_ready_percent;
+  int unsigned  accepted_limit;          // every descriptor below this seq has been taken
+  bit           desc_hold;
+  bit           beat_hold;
+  bit           line_hold;
+  bit           cpl_hold;
+  logic [513:0] line_seen;
+  logic [15:0]  cpl_seen;
+  int unsigned  lines_taken;
+  int unsigned  completions_taken;
+  int unsigned  descs_taken;
+  int unsigned  beats_taken;
+  longint       last_line_taken;
+  longint       worst_latency;
+  longint       line_take_cycles [$];
+  bit           reset_flushed;
+  bit           powering_up;
+  int unsigned  release_left;
+  int unsigned  reset_edges;
+  bit           scan_reported;
+
+  // APB SIDE STATE
+  int unsigned  apb_reset_edges;
+  int unsigned  apb_release_left;
+
+  // ADDRESS AREAS
+  logic [36:0]  index_cursor;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit) $display("ERROR at edge %0d (time %0t): %s", edge_count, $time, message);
+  endfunction
+
+  function automatic void finish_run();
+    int unsigned total;
+    total = errors + u_mc.error_total();
+    if (total != 0) begin
+      $display("%0d errors in run %s", total, test_name);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    core_period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    apb_period_ns = 10.0;
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
+    apb_clk = 0;
+    #(apb_period_ns * 0.37);
+    forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+  end
+
+  // WATCHDOG
+  always @(posedge core_clk) begin
+    edge_count <= edge_count + 1;
+    if (edge_count == run_limit) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, run_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // TRAFFIC FLUSH
+  // A core reset drops everything in flight, including scatter writes that were half done, so the bench
+  // takes what the controller holds as the new memory image and starts its expectations afresh.
+  function automatic void flush_traffic();
+    burst_addr_t burst;
+    desc_hold = 0;
+    beat_hold = 0;
+    line_hold = 0;
+    cpl_hold = 0;
+    model.flush();
+    model.image.delete();
+    if (u_mc.stored_first(burst)) begin
+      do model.image[burst] = u_mc.peek(burst);
+      while (u_mc.stored_next(burst));
+    end
+    lines_taken = 0;
+    completions_taken = 0;
+    last_line_taken = 0;
+    accepted_limit = model.next_seq;
+  endfunction
+
+  function automatic void check_quiet();
+    string active;
+    active = "";
+    if (host_desc_ready) active = {active, " host_desc_ready"};
+    if (host_wr_ready) active = {active, " host_wr_ready"};
+    if (mc_rd_ready) active = {active, " mc_rd_ready"};
+    if (host_rd_valid) active = {active, " host_rd_valid"};
+    if (host_cpl_valid) active = {active, " host_cpl_valid"};
+    if (mc_req_valid) active = {active, " mc_req_valid"};
+    if (mc_wr_valid) active = {active, " mc_wr_valid"};
+    if (active != "") fail({"core in reset, yet high:", active});
+  endfunction
+
+  // GATHER LINES
+  function automatic void measure_latency(longint now);
+    line_t  expected;
+    longint start;
+    longint accepted;
+    longint latency;
+    if (model.lines.size() == 0) return;
+    expected = model.lines[0];
+    start = last_line_taken;
+    for (int w = 0; w < 8; w++) begin
+      if (expected.source_valid[w]) begin
+        accepted = u_mc.accept_cycle(expected.source[w]);
+        if (accepted > start) start = accepted;
+      end
+    end
+    latency = now - start;
+    if (latency > worst_latency) worst_latency = latency;
+    if (latency > 10) begin
+      fail($sformatf("line %0d of descriptor %0d (%s) shown %0d cycles after its last data or the line before (at most 10)",
+                     expected.number, expected.seq, model.describe(model.sent[expected.seq]), latency));
+    end
+  endfunction
+
+  function automatic void take_line(longint now);
+    line_t expected;
+    if (model.lines.size() == 0) begin
+      fail("host_rd line taken while no line is due");
+      return;
+    end
+    expected = model.lines.pop_front();
+    lines_taken++;
+    last_line_taken = now;
+    line_take_cycles.push_back(now);
+    if (host_rd_last != expected.last || host_rd_error != expected.error) begin
+      fail($sformatf("line %0d of descriptor %0d (%s): last %b error %b, expected last %b error %b", expected.number,
+                     expected.seq, model.describe(model.sent[expected.seq]), host_rd_last, host_rd_error, expected.last,
+                     expected.error));
+    end
+    for (int w = 0; w < 8; w++) begin
+      if (host_rd_data[64 * w +: 64] != expected.data[64 * w +: 64]) begin
+        fail($sformatf("line %0d of descriptor %0d (%s) word %0d: %h, expected %h", expected.number, expected.seq,
+                       model.describe(model.sent[expected.seq]), w, host_rd_data[64 * w +: 64], expected.data[64 * w +: 64]));
+      end
+    end
+  endfunction
+
+  // COMPLETIONS
+  function automatic void compare_burst(burst_addr_t burst, string context_text);
+    burst_t actual;
+    burst_t expected;
+    actual = u_mc.peek(burst);
+    expected = model.read_burst(burst);
+    for (int w = 0; w < 8; w++) begin
+      if (actual[72 * w +: 72] != expected[72 * w +: 72]) begin
+        fail($sformatf("%s: byte address %h holds %h, expected %h", context_text, {burst, 3'(w), 3'b000},
+                       actual[72 * w +: 72], expected[72 * w +: 72]));
+      end
+    end
+  endfunction
+
+  function automatic void check_scatter_memory(int unsigned seq, logic [127:0] desc);
+    touched_t entry;
+    while (model.touched.size() != 0 && model.touched[0].seq <= seq) begin
+      entry = model.touched.pop_front();
+      if (entry.seq == seq && model.last_writer.exists(entry.burst) && model.last_writer[entry.burst] == seq) begin
+        compare_burst(entry.burst, $sformatf("after the completion of scatter %0d (%s)", seq, model.describe(desc)));
+      end
+    end
+  endfunction
+
+  function automatic void take_completion();
+    completion_t expected;
+    logic [15:0] mask;
+    if (model.completions.size() == 0) begin
+      fail($sformatf("completion %h taken while none is due", host_cpl_data));
+      return;
+    end
+    expected = model.completions.pop_front();
+    completions_taken++;
+    mask = expected.error_free ? 16'hFEFF : 16'hFFFF;
+    if ((host_cpl_data & mask) != (expected.data & mask)) begin
+      fail($sformatf("completion of descriptor %0d (%s): %h, expected %h%s", expected.seq, model.describe(expected.desc),
+                     host_cpl_data, expected.data, expected.error_free ? " (error bit free)" : ""));
+    end
+    if (expected.gather && lines_taken < expected.lines_end) begin
+      fail($sformatf("gather %0d completed before its last line was taken", expected.seq));
+    end
+    if (expected.scatter) check_scatter_memory(expected.seq, expected.desc);
+  endfunction
+
+  // HOST PORTS, EACH CYCLE
+  // All engine outputs are registers, so at the falling edge they show what the next rising edge will see.
+  // The bench drives its inputs there and counts each transfer at that rising edge.
+  function automatic void host_transfers(longint now);
+    bit take;
+
+    // scatter data, at the earliest one edge after its descriptor
+    if (!beat_hold && model.beat_queue.size() != 0 && model.beat_queue[0].seq < accepted_limit && random_percent(wr_valid_percent)) begin
+      beat_hold = 1;
+    end
+    host_wr_valid <= beat_hold;
+    if (beat_hold) host_wr_data <= model.beat_queue[0].data;
+    if (beat_hold && host_wr_ready) begin
+      void'(model.beat_queue.pop_front());
+      beat_hold = 0;
+      beats_taken++;
+    end
+
+    // descriptors
+    if (!desc_hold && model.desc_queue.size() != 0 && random_percent(desc_valid_percent)) desc_hold = 1;
+    host_desc_valid <= desc_hold;
+    if (desc_hold) host_desc_data <= model.desc_queue[0].desc;
+    if (desc_hold && host_desc_ready) begin
+      accepted_limit = model.desc_queue[0].seq + 1;
+      void'(model.desc_queue.pop_front());
+      desc_hold = 0;
+      descs_taken++;
+    end
+
+    // gather lines
+    take = random_percent(rd_ready_percent);
+    host_rd_ready <= take;
+    if (line_hold && (!host_rd_valid || {host_rd_data, host_rd_last, host_rd_error} != line_seen)) begin
+      fail("host_rd line changed or withdrawn before it was taken");
+    end
+    if (host_rd_valid) begin
+      if (!line_hold) measure_latency(now);
+      if (take) begin
+        take_line(now);
+        line_hold = 0;
+      end else begin
+        line_hold = 1;
+        line_seen = {host_rd_data, host_rd_last, host_rd_error};
+      end
+    end else begin
+      line_hold = 0;
+    end
+
+    // completions
+    take = random_percent(cpl_ready_percent);
+    host_cpl_ready <= take;
+    if (cpl_hold && (!host_cpl_valid || host_cpl_data != cpl_seen)) begin
+      fail("host_cpl completion changed or withdrawn before it was taken");
+    end
+    if (host_cpl_valid) begin
+      if (take) begin
+        take_completion();
+        cpl_hold = 0;
+      end else begin
+        cpl_hold = 1;
+        cpl_seen = host_cpl_data;
+      end
+    end else begin
+      cpl_hold = 0;
+    end
+
+    // a scatter may not start while an earlier gather still has lines to deliver
+    if (mc_req_valid && mc_req_write && model.completions.size() != 0 && model.completions[0].gather &&
+        lines_taken < model.completions[0].lines_end) begin
+      fail($sformatf("write request while gather %0d is still delivering", model.completions[0].seq));
+    end
+  endfunction
+
+  // The specification gives no delay from the fall of a reset to quiet ports, so the bench lets three edges
+  // pass and checks from the fourth, the last edge of a reset of the minimum length of four cycles.
+  always @(negedge core_clk) begin
+    longint now;
+    now = edge_count + 1;
+    if (!core_rst_n) begin
+      reset_edges++;
+      if (!reset_flushed) begin
+        if (!powering_up) host_transfers(now);
+        flush_traffic();
+        reset_flushed = 1;
+      end else begin
+        if (reset_edges >= 4) check_quiet();
+        host_desc_valid <= 0;
+        host_wr_valid <= 0;
+        host_rd_ready <= 1;
+        host_cpl_ready <= 1;
+      end
+      release_left = 3;
+    end else if (release_left != 0) begin
+      check_quiet();
+      release_left--;
+      reset_edges = 0;
+      reset_flushed = 0;
+      powering_up = 0;
+      host_desc_valid <= 0;
+      host_wr_valid <= 0;
+      host_rd_ready <= 1;
+      host_cpl_ready <= 1;
+    end else begin
+      if (scan_out != 0 && !scan_reported) begin
+        fail($sformatf("scan_out is %h in functional operation", scan_out));
+        scan_reported = 1;
+      end
+      host_transfers(now);
+    end
+  end
+
+  // APB RESET CHECK
+  always @(negedge apb_clk) begin
+    if (!apb_rst_n) begin
+      if (apb_reset_edges >= 3 && apb_psel && apb_penable && apb_pready) fail("APB access completed in APB reset");
+      apb_reset_edges++;
+      apb_release_left = 2;
+    end else begin
+      if (apb_release_left != 0) begin
+        if (apb_psel && apb_penable && apb_pready) fail("APB access completed before the APB reset had ended");
+        apb_release_left--;
+      end
+      apb_reset_edges = 0;
+    end
+  end
+
+  // APB MASTER
+  task automatic apb_setup(bit write, logic [11:0] address, logic [31:0] data);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+  endtask
+
+  // Access phase from the next falling edge; returns finished = 0 when an APB reset cuts it off
+  task automatic apb_complete(output logic [31:0] data, output bit slverr, output bit finished);
+    int unsigned waited;
+    data = '0;
+    slverr = 0;
+    finished = 0;
+    @(negedge apb_clk);
+    apb_penable <= 1;
+    waited = 0;
+    while (!apb_pready) begin
+      @(negedge apb_clk);
+      if (!apb_rst_n) return;
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("APB access to %h never ended", apb_paddr));
+        apb_psel <= 0;
+        apb_penable <= 0;
+        return;
+      end
+    end
+    data = apb_prdata;
+    slverr = apb_pslverr;
+    finished = 1;
+    @(negedge apb_clk);
+    apb_psel <= 0;
+    apb_penable <= 0;
+  endtask
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit slverr, output bit finished);
+    @(negedge apb_clk);
+    apb_setup(write, address, wdata);
+    apb_complete(rdata, slverr, finished);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    bit finished;
+    apb_access(0, address, '0, data, slverr, finished);
+    if (finished && slverr) fail($sformatf("APB read of %h answered an error", address));
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit          slverr;
+    bit          finished;
+    apb_access(1, address, data, ignored, slverr, finished);
+    if (finished && slverr) fail($sformatf("APB write of %h answered an error", address));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (expected & mask)) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic counter_at_least(logic [11:0] address, int unsigned minimum, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data < minimum) fail($sformatf("%s: register %h reads %0d, expected at least %0d", what, address, data, minimum));
+  endtask
+
+  // TRAFFIC HELPERS
+  task automatic cycles(int unsigned count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit traffic_idle();
+    return model.desc_queue.size() == 0 && model.beat_queue.size() == 0 && !desc_hold && !beat_hold && model.lines.size() == 0 &&
+           model.completions.size() == 0 && u_mc.idle();
+  endfunction
+
+  function automatic int unsigned activity();
+    return lines_taken + completions_taken + descs_taken + beats_taken + u_mc.activity();
+  endfunction
+
+  // Waits for all traffic to drain; a stretch of stall_limit cycles without any transfer is a hang
+  task automatic wait_idle(int unsigned stall_limit = 20000);
+    int unsigned quiet;
+    int unsigned seen;
+    quiet = 0;
+    seen = activity();
+    while (!traffic_idle()) begin
+      @(posedge core_clk);
+      if (activity() != seen) begin
+        seen = activity();
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (quiet > stall_limit) begin
+        fail($sformatf("no transfer for %0d cycles: %0d descriptors and %0d beats unsent, %0d lines and %0d completions due, %0d reads and %0d writes open at the controller",
+                       stall_limit, model.desc_queue.size(), model.beat_queue.size(), model.lines.size(), model.completions.size(),
+                       u_mc.open_reads(), u_mc.open_writes()));
+        if (model.completions.size() != 0) begin
+          $display("oldest descriptor due: %0d (%s)", model.completions[0].seq, model.describe(model.completions[0].desc));
+        end
+        $display("controller:%s", u_mc.describe_open());
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  function automatic void put_word(logic [36:0] address, logic [71:0] word);
+    model.write_word(address, word);
+    u_mc.poke(address[36:6], model.read_burst(address[36:6]));
+  endfunction
+
+  function automatic void put_data(logic [36:0] address, logic [63:0] data);
+    put_word(address, ecc_encode(data));
+  endfunction
+
+  function automatic void corrupt(logic [36:0] address, logic [71:0] flips);
+    put_word(address, model.read_word(address) ^ flips);
+  endfunction
+
+  function automatic void put_index(logic [36:0] list, int unsigned element, logic [31:0] value);
+    logic [36:0] address;
+    logic [63:0] data;
+    address = {list[36:2], 2'b00} + 37'(element * 4);
+    data = model.read_word(address)[63:0];
+    if (address[2]) data[63:32] = value;
+    else data[31:0] = value;
+    put_data(address, data);
+  endfunction
+
+  // Index lists live in an area that no scatter writes
+  function automatic logic [36:0] new_list(int unsigned elements, bit odd_start);
+    logic [36:0] list;
+    list = index_cursor + (odd_start ? 37'd4 : 37'd0);
+    index_cursor += 37'(((elements * 4 + 8) / 64 + 2) * 64);
+    return list;
+  endfunction
+
+  function automatic real checked_rate(real value, string phase);
+    if (value < 0.0) fail($sformatf("%s: too few events to measure a rate", phase));
+    return value;
+  endfunction
+
+  function automatic void set_host(int unsigned desc_valid, int unsigned wr_valid, int unsigned rd_ready,
+                                   int unsigned cpl_ready);
+    desc_valid_percent = desc_valid;
+    wr_valid_percent = wr_valid;
+    rd_ready_percent = rd_ready;
+    cpl_ready_percent = cpl_ready;
+  endfunction
+
+  function automatic void set_controller(int unsigned grant, int unsigned latency_min, int unsigned latency_max,
+                                         bit out_of_order, int unsigned rd_valid, int unsigned wr_ready, bit steal);
+    u_mc.configure(grant, latency_min, latency_max, out_of_order, rd_valid, wr_ready, steal);
+  endfunction
+
+  function automatic void full_speed();
+    set_host(100, 100, 100, 100);
+    set_controller(100, 24, 24, 0, 100, 100, 0);
+  endfunction
+
+  function automatic void heavy_stalls();
+    set_host(60, 55, 45, 50);
+    set_controller(55, 4, 80, 1, 65, 55, 1);
+  endfunction
+
+  // Whole final memory against the model
+  function automatic void compare_memory();
+    burst_addr_t burst;
+    if (u_mc.stored_first(burst)) begin
+      do compare_burst(burst, "at the end of the run");
+      while (u_mc.stored_next(burst));
+    end
+    foreach (model.image[address]) begin
+      if (!u_mc.stored(address)) compare_burst(address, "at the end of the run");
+    end
+  endfunction
+
+  // RANDOM TRAFFIC
+  function automatic logic [36:0] random_stride();
+    case (random_below(14))
+      0: return 37'd0;
+      1: return 37'd8;
+      2: return -37'sd8;
+      3: return 37'd16;
+      4: return 37'd24;
+      5: return 37'd64;
+      6: return -37'sd64;
+      7: return 37'd72;
+      8: return 37'd128;
+      9: return 37'd520;
+      10: return -37'sd4104;
+      11: return 37'd4096;
+      12: return 37'(random_range(1, 600) * 8);
+      default: return -37'(random_range(1, 600) * 8);
+    endcase
+  endfunction
+
+  function automatic int unsigned random_count();
+    int unsigned pick;
+    pick = random_below(100);
+    if (pick < 65) return random_range(1, 40);
+    if (pick < 95) return random_range(41, 300);
+    return random_range(301, 900);
+  endfunction
+
+  // One random descriptor; scatters stay in the two data windows of each rank, gathers may also read the
+  // error window, and index lists are written fresh.
+  function automatic void random_descriptor(bit use_error_window);
+    int unsigned kind_pick;
+    int unsigned elements;
+    logic [2:0]  kind;
+    logic [36:0] base;
+    logic [36:0] list;
+    logic [31:0] index;
+    logic [31:0] previous;
+    kind_pick = random_below(100);
+    elements = random_count();
+    if (kind_pick < 4) begin
+      kind = random_percent(50) ? 3'd3 : 3'd7;
+      model.send(kind, elements, window(random_below(4), 16'h100), 37'd0);
+      return;
+    end
+    case (random_below(6))
+      0: kind = KIND_VL;
+      1: kind = KIND_VLS;
+      2: kind = KIND_VLI;
+      3: kind = KIND_VS;
+      4: kind = KIND_VSS;
+      default: kind = KIND_VSI;
+    endcase
+    base = window(random_below(4), 16'h100 + random_below(2)) + 37'(random_below(32768) & ~7);
+    if (is_gather_kind(kind) && use_error_window && random_percent(25)) begin
+      base = window(random_below(4), 16'h200) + 37'(random_below(8192) & ~7);
+    end
+    case (kind)
+      KIND_VL, KIND_VS: model.send(kind, elements, base, 37'd0);
+      KIND_VLS, KIND_VSS: model.send(kind, elements, base, random_stride());
+      default: begin
+        list = new_list(elements, random_percent(30));
+        previous = 0;
+        for (int unsigned i = 0; i < elements; i++) begin
+          index = random_percent(20) ? previous : random_below(4096);
+          put_index(list, i, index);
+          previous = index;
+        end
+        model.send(kind, elements, base, list);
+      end
+    endcase
+  endfunction
+
+  // Single-bit errors anywhere in the data windows, double-bit errors only where nothing is written
+  function automatic void seed_errors(int unsigned singles, int unsigned doubles);
+    logic [36:0] address;
+    int unsigned first;
+    int unsigned second;
+    for (int unsigned k = 0; k < singles; k++) begin
+      address = window(random_below(4), 16'h100 + random_below(2)) + 37'(random_below(32768) & ~7);
+      corrupt(address, 72'(1) << random_below(72));
+    end
+    for (int unsigned k = 0; k < doubles; k++) begin
+      address = window(random_below(4), 16'h200) + 37'(random_below(8192) & ~7);
+      first = random_below(72);
+      second = (first + random_range(1, 71)) % 72;
+      corrupt(address, (72'(1) << first) | (72'(1) << second));
+    end
+  endfunction
+
+  // RESET PULSES
+  task automatic core_reset_pulse(int unsigned length);
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 0;
+    repeat (length) @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1;
+    // back at the third rising edge after the release; what is queued now is offered at the fourth
+    repeat (3) @(posedge core_clk);
+  endtask
+
+  // RUN: WORKLOAD
+  // One long descriptor per measured phase, with a controller that grants everything and returns a burst
+  // every cycle, then a mixed tail for activity.
+  task automatic test_workload();
+    real         elements_rate;
+    real         lines_rate;
+    real         requests_rate;
+    real         merges_rate;
+    logic [36:0] base;
+    full_speed();
+
+    // contiguous gather
+    line_take_cycles.delete();
+    model.send(KIND_VL, 8192, window(0, 16'h100), 37'd0);
+    wait_idle();
+    lines_rate = checked_rate(middle_rate(line_take_cycles, 1), "contiguous gather");
+    elements_rate = 8.0 * lines_rate;
+
+    // gather with a 64-byte stride
+    u_mc.clear_statistics();
+    model.send(KIND_VLS, 2048, window(1, 16'h100), 37'd64);
+    wait_idle();
+    requests_rate = checked_rate(u_mc.read_rate(), "64-byte stride gather");
+
+    // contiguous scatter of whole bursts
+    u_mc.clear_statistics();
+    model.send(KIND_VS, 8192, window(2, 16'h100), 37'd0);
+    wait_idle();
+    merges_rate = checked_rate(u_mc.write_rate(), "contiguous scatter");
+    if (u_mc.read_total() != 0) begin
+      fail($sformatf("contiguous scatter of whole bursts issued %0d reads", u_mc.read_total()));
+    end
+
+    // overlapping descriptors and a mixed tail
+    base = window(3, 16'h100);
+    for (int k = 0; k < 4; k++) model.send(KIND_VL, 1024, base + 37'(k * 8192), 37'd0);
+    for (int k = 0; k < 4; k++) model.send(KIND_VS, 1024, base + 37'(k * 8192 + 65536), 37'd0);
+    for (int k = 0; k < 24; k++) random_descriptor(0);
+    wait_idle();
+
+    $display("FIGURE gather_elements_per_kcycle %0.1f", elements_rate);
+    $display("FIGURE dense_lines_per_kcycle %0.1f", lines_rate);
+    $display("FIGURE column_requests_per_kcycle %0.1f", requests_rate);
+    $display("FIGURE wc_merges_per_kcycle %0.1f", merges_rate);
+    $display("FIGURE read_to_line_cycles %0d", worst_latency);
+    if (elements_rate < 1000.0 * lanes) fail($sformatf("contiguous gather: %0.1f elements per kcycle, expected %0d", elements_rate, 1000 * lanes));
+    if (lines_rate < 125.0 * lanes) fail($sformatf("contiguous gather: %0.1f lines per kcycle, expected %0d", lines_rate, 125 * lanes));
+    if (requests_rate < 1000.0) fail($sformatf("64-byte stride gather: %0.1f requests per kcycle, expected 1000", requests_rate));
+    if (merges_rate < 125.0 * lanes) fail($sformatf("contiguous scatter: %0.1f lines written per kcycle, expected %0d", merges_rate, 125 * lanes));
+  endtask
+
+  // RUN: GATHERS
+  task automatic check_contiguous(logic [36:0] base, int unsigned elements);
+    burst_addr_t first;
+    burst_addr_t last;
+    logic [36:0] end_address;
+    wait_idle();
+    u_mc.clear_statistics();
+    model.send(KIND_VL, elements, base, 37'd0);
+    wait_idle();
+    end_address = base + 37'((elements - 1) * 8);
+    first = base[36:6];
+    last = end_address[36:6];
+    for (burst_addr_t burst = first; burst <= last; burst++) begin
+      if (u_mc.read_count(burst) != 1) begin
+        fail($sformatf("contiguous gather of %0d from %h read burst %h %0d times, expected once", elements, base,
+                       {burst, 6'h0}, u_mc.read_count(burst)));
+      end
+    end
+    if (u_mc.read_total() != int'(last - first) + 1) begin
+      fail($sformatf("contiguous gather of %0d from %h made %0d reads for %0d bursts", elements, base,
+                     u_mc.read_total(), last - first + 1));
+    end
+  endtask
+
+  task automatic test_gathers();
+    logic [36:0] base;
+    logic [36:0] list;
+    set_host(90, 100, 70, 80);
+    set_controller(100, 10, 40, 1, 100, 100, 0);
+
+    // contiguous, aligned or not: one read per burst touched
+    check_contiguous(window(0, 16'h100), 64);
+    check_contiguous(window(0, 16'h100) + 37'h1008, 63);
+    check_contiguous(window(1, 16'h100) + 37'h2018, 100);
+    check_contiguous(window(2, 16'h101) + 37'h0038, 1);
+    check_contiguous(window(3, 16'h100) + 37'h3030, 1001);
+    check_contiguous(window(1, 16'h101) + 37'h0010, 7);
+    check_contiguous(window(2, 16'h100) + 37'h0408, 9);
+    check_contiguous(window(3, 16'h101) + 37'h0630, 17);
+
+    // stride 0: one request serves at most eight elements
+    base = window(0, 16'h101) + 37'h5018;
+    wait_idle();
+    u_mc.clear_statistics();
+    model.send(KIND_VLS, 20, base, 37'd0);
+    wait_idle();
+    if (u_mc.read_count(base[36:6]) < 3) begin
+      fail($sformatf("gather of 20 elements at stride 0 read their burst %0d times, expected at least 3",
+                     u_mc.read_count(base[36:6])));
+    end
+
+    // repeated indices
+    base = window(1, 16'h100) + 37'h6000;
+    list = new_list(40, 1);
+    for (int unsigned i = 0; i < 40; i++) put_index(list, i, (i < 30) ? 32'd5 : 32'(i * 3));
+    u_mc.clear_statistics();
+    model.send(KIND_VLI, 40, base, list);
+    wait_idle();
+    if (u_mc.read_count(base[36:6]) < 4) begin
+      fail($sformatf("indexed gather with one index 30 times read its burst %0d times, expected at least 4",
+                     u_mc.read_count(base[36:6])));
+    end
+
+    // negative strides and wrap-around at the top of the address space
+    base = window(2, 16'h100) + 37'h7ff8;
+    model.send(KIND_VLS, 100, base, -37'sd8);
+    model.send(KIND_VLS, 50, base, -37'sd64);
+    model.send(KIND_VLS, 40, base, -37'sd203);
+    model.send(KIND_VL, 20, -37'sd40, 37'd0);
+    model.send(KIND_VLS, 10, 37'h80, -37'sd64);
+
+    // more than 16 banks in use
+    model.send(KIND_VLS, 80, window(3, 16'h100), 37'd128);
+    model.send(KIND_VLS, 100, window(0, 16'h100) + 37'h40, 37'd64);
+    model.send(KIND_VLS, 64, window(1, 16'h100), 37'((1 << 19) + 128));
+
+    // indices up to the top of their range, list starting in the upper half of a word
+    list = new_list(37, 1);
+    for (int unsigned i = 0; i < 37; i++) put_index(list, i, (i % 3 == 0) ? random_word() : random_below(4096));
+    model.send(KIND_VLI, 37, window(2, 16'h101), list);
+
+    // invalid kinds between gathers
+    model.send(KIND_VL, 10, window(3, 16'h101), 37'd0);
+    model.send(3'd3, 5, window(3, 16'h101), 37'd0);
+    model.send(KIND_VLS, 12, window(3, 16'h101), 37'd24);
+    model.send(3'd7, 1, window(3, 16'h101), 37'd0);
+    list = new_list(9, 0);
+    for (int unsigned i = 0; i < 9; i++) put_index(list, i, random_below(512));
+    model.send(KIND_VLI, 9, window(3, 16'h101), list);
+
+    // the longest descriptor
+    wait_idle();
+    set_host(100, 100, 100, 100);
+    model.send(KIND_VL, 65536, window(0, 16'h180), 37'd0);
+    wait_idle();
+  endtask
+
+  // RUN: SCATTERS
+  task automatic test_scatters();
+    logic [36:0] base;
+    logic [36:0] list;
+    burst_addr_t first;
+    burst_addr_t last;
+    set_host(90, 80, 90, 90);
+    set_controller(90, 10, 40, 1, 100, 80, 0);
+
+    // whole bursts are written without a read; partial end bursts are read
+    base = window(0, 16'h100) + 37'h0200;
+    wait_idle();
+    u_mc.clear_statistics();
+    model.send(KIND_VS, 64, base, 37'd0);
+    wait_idle();
+    if (u_mc.read_total() != 0) fail($sformatf("aligned scatter of 8 bursts issued %0d reads", u_mc.read_total()));
+
+    base = window(1, 16'h100) + 37'h0408;
+    u_mc.clear_statistics();
+    model.send(KIND_VS, 70, base, 37'd0);
+    wait_idle();
+    first = base[36:6];
+    last = burst_addr_t'((base + 37'(69 * 8)) >> 6);
+    for (burst_addr_t burst = first; burst <= last; burst++) begin
+      if ((burst == first || burst == last) ? u_mc.read_count(burst) == 0 : u_mc.read_count(burst) != 0) begin
+        fail($sformatf("unaligned scatter read burst %h %0d times", {burst, 6'h0}, u_mc.read_count(burst)));
+      end
+    end
+
+    // partial lines and short descriptors
+    model.send(KIND_VS, 13, window(2, 16'h100) + 37'h0618, 37'd0);
+    model.send(KIND_VS, 1, window(2, 16'h100) + 37'h0700, 37'd0);
+    model.send(KIND_VS, 7, window(2, 16'h100) + 37'h0748, 37'd0);
+
+    // stride 0: the later element wins
+    model.send(KIND_VSS, 20, window(3, 16'h100) + 37'h0808, 37'd0);
+
+    // negative and crossing strides
+    model.send(KIND_VSS, 50, window(0, 16'h101) + 37'h1ff8, -37'sd8);
+    model.send(KIND_VSS, 30, window(0, 16'h101) + 37'h3ff0, -37'sd64);
+    model.send(KIND_VSS, 40, window(1, 16'h101) + 37'h0010, 37'd72);
+    model.send(KIND_VSS, 33, window(1, 16'h101) + 37'h1000, 37'd24);
+
+    // random scatters with duplicate indices, through read-merge-rewrite
+    base = window(2, 16'h101);
+    list = new_list(300, 0);
+    for (int unsigned i = 0; i < 300; i++) put_index(list, i, random_below(512));
+    model.send(KIND_VSI, 300, base, list);
+    list = new_list(1000, 1);
+    for (int unsigned i = 0; i < 1000; i++) put_index(list, i, random_below(256));
+    model.send(KIND_VSI, 1000, base + 37'h2000, list);
+
+    // two scatters to one address
+    base = window(3, 16'h101) + 37'h0400;
+    model.send(KIND_VS, 16, base, 37'd0);
+    model.send(KIND_VSS, 3, base + 37'd16, 37'd0);
+    model.send(KIND_VS, 2, base + 37'd8, 37'd0);
+
+    // read everything back
+    model.send(KIND_VL, 70, window(1, 16'h100) + 37'h0408, 37'd0);
+    model.send(KIND_VL, 64, window(2, 16'h100) + 37'h0600, 37'd0);
+    model.send(KIND_VL, 512, window(2, 16'h101), 37'd0);
+    model.send(KIND_VL, 256, window(2, 16'h101) + 37'h2000, 37'd0);
+    model.send(KIND_VL, 16, window(3, 16'h101) + 37'h0400, 37'd0);
+    model.send(KIND_VLS, 40, window(1, 16'h101) + 37'h0010, 37'd72);
+
+    // random mix of scatters
+    for (int k = 0; k < 20; k++) begin
+      random_descriptor(0);
+    end
+    wait_idle();
+  endtask
+
+  // RUN: STALLS
+  task automatic test_stalls();
+    heavy_stalls();
+    for (int k = 0; k < 25; k++) random_descriptor(0);
+    wait_idle();
+
+    // long back-pressure on the host side, then release
+    for (int k = 0; k < 20; k++) random_descriptor(0);
+    set_host(100, 100, 0, 0);
+    cycles(1500);
+    heavy_stalls();
+    wait_idle();
+
+    // everything stalls at once, with ranks stolen most of the time
+    u_mc.set_stealing(8, 40);
+    set_host(30, 30, 30, 30);
+    set_controller(30, 1, 120, 1, 30, 30, 1);
+    for (int k = 0; k < 12; k++) random_descriptor(0);
+    wait_idle();
+  endtask
+
+  // RUN: RANDOM
+  task automatic test_random();
+    seed_errors(60, 16);
+    for (int phase = 0; phase < 5; phase++) begin
+      case (random_below(3))
+        0: full_speed();
+        1: heavy_stalls();
+        default: begin
+          set_host(random_range(40, 100), random_range(40, 100), random_range(40, 100), random_range(40, 100));
+          set_controller(random_range(40, 100), random_range(1, 20), random_range(20, 90), random_percent(70),
+                         random_range(50, 100), random_range(40, 100), random_percent(50));
+        end
+      endcase
+      for (int k = 0; k < 30; k++) random_descriptor(1);
+      if (random_percent(50)) wait_idle();
+    end
+    wait_idle();
+  endtask
+
+  // RUN: ECC
+  task automatic clear_error_counters();
+    wait_idle();
+    apb_write(REG_CORRECTED, 0);
+    apb_write(REG_UNCORRECTABLE, 0);
+  endtask
+
+  task automatic test_ecc();
+    logic [36:0] region;
+    logic [36:0] list;
+    logic [36:0] partial;
+    set_host(100, 100, 80, 100);
+    set_controller(100, 8, 30, 1, 100, 100, 0);
+    region = window(0, 16'h300);
+
+    // gather data: four corrected words, two uncorrectable, counted exactly
+    corrupt(region + 37'd8, 72'(1) << 5);
+    corrupt(region + 37'd32, 72'(1) << 66);
+    corrupt(region + 37'd48, 72'(1) << 71);
+    corrupt(region + 37'd24, (72'(1) << 10) | (72'(1) << 40));
+    corrupt(region + 37'd64, (72'(1) << 0) | (72'(1) << 67));
+    corrupt(region + 37'd120, 72'(1) << 63);
+    clear_error_counters();
+    model.send(KIND_VL, 16, region, 37'd0);
+    wait_idle();
+    apb_expect(REG_CORRECTED, 4, 32'hFFFF_FFFF, "corrected words of a 16-element gather");
+    apb_expect(REG_UNCORRECTABLE, 2, 32'hFFFF_FFFF, "uncorrectable words of a 16-element gather");
+
+    // the same words through a strided gather, and stray bad words in bursts it touches
+    model.send(KIND_VLS, 16, region + 37'd120, -37'sd8);
+    model.send(KIND_VLS, 5, region + 37'd8, 37'd16);
+
+    // index lines: indices 4 and 5 lost, 10 and 11 corrected
+    list = new_list(16, 0);
+    for (int unsigned i = 0; i < 16; i++) put_index(list, i, 32'(i * 7 + 3));
+    corrupt(list + 37'd16, (72'(1) << 3) | (72'(1) << 20));
+    corrupt(list + 37'd40, 72'(1) << 70);
+    clear_error_counters();
+    model.send(KIND_VLI, 16, region + 37'h1000, list);
+    wait_idle();
+    counter_at_least(REG_CORRECTED, 1, "corrected index words");
+    counter_at_least(REG_UNCORRECTABLE, 1, "uncorrectable index words");
+
+    // a partial line whose read brings one bad word that is overwritten, one that is not, and a corrected one
+    partial = region + 37'h2000;
+    corrupt(partial + 37'd8, (72'(1) << 12) | (72'(1) << 13));
+    corrupt(partial + 37'd48, (72'(1) << 30) | (72'(1) << 68));
+    corrupt(partial + 37'd56, 72'(1) << 2);
+    clear_error_counters();
+    model.send(KIND_VS, 3, partial + 37'd8, 37'd0);
+    wait_idle();
+    counter_at_least(REG_UNCORRECTABLE, 1, "uncorrectable words of a read-merge-rewrite");
+    counter_at_least(REG_CORRECTED, 1, "corrected words of a read-merge-rewrite");
+
+    // the poisoned word reads back as uncorrectable, the corrected one as clean
+    clear_error_counters();
+    model.send(KIND_VL, 8, partial, 37'd0);
+    wait_idle();
+    apb_expect(REG_UNCORRECTABLE, 1, 32'hFFFF_FFFF, "poisoned word read back");
+    apb_expect(REG_CORRECTED, 0, 32'hFFFF_FFFF, "rewritten word read back");
+
+    // a second merge into the same burst keeps the poison
+    model.send(KIND_VS, 1, partial + 37'd40, 37'd0);
+    model.send(KIND_VL, 8, partial, 37'd0);
+
+    // scatter with a lost index: its beat is still consumed
+    list = new_list(8, 0);
+    for (int unsigned i = 0; i < 8; i++) put_index(list, i, 32'(i * 9));
+    corrupt(list, (72'(1) << 1) | (72'(1) << 2));
+    model.send(KIND_VSI, 8, region + 37'h3000, list);
+    model.send(KIND_VS, 8, region + 37'h3200, 37'd0);
+    model.send(KIND_VL, 72, region + 37'h3000, 37'd0);
+    model.send(KIND_VL, 8, region + 37'h3200, 37'd0);
+
+    // a whole burst over a bad word needs no read, so no error is met
+    corrupt(region + 37'h4010, (72'(1) << 50) | (72'(1) << 51));
+    model.send(KIND_VS, 8, region + 37'h4000, 37'd0);
+    model.send(KIND_VL, 8, region + 37'h4000, 37'd0);
+
+    // an indexed gather of the poisoned word
+    list = new_list(4, 1);
+    put_index(list, 0, 32'd6);
+    put_index(list, 1, 32'd7);
+    put_index(list, 2, 32'd6);
+    put_index(list, 3, 32'd0);
+    model.send(KIND_VLI, 4, partial, list);
+    wait_idle();
+
+    // random traffic over words with errors
+    seed_errors(40, 12);
+    set_controller(80, 4, 60, 1, 80, 80, 0);
+    for (int k = 0; k < 30; k++) random_descriptor(1);
+    wait_idle();
+  endtask
+
+  // RUN: ORDER
+  task automatic test_order();
+    logic [36:0] array;
+    logic [36:0] target;
+    logic [36:0] area;
+    logic [511:0] beats [$];
+    logic [511:0] line;
+    set_host(100, 100, 85, 90);
+    set_controller(80, 4, 50, 1, 90, 70, 0);
+
+    // index array rewritten by a contiguous scatter that leaves a partial line, then used at once
+    array = window(1, 16'h400);
+    target = window(1, 16'h401);
+    for (int unsigned i = 0; i < 20; i++) put_index(array, i, 32'(1000 + i * 17));
+    wait_idle();
+    beats.delete();
+    line = '0;
+    for (int unsigned i = 0; i < 8; i++) line[64 * i +: 64] = {32'(i * 10 + 3), 32'(i * 10 + 1)};
+    beats.push_back(line);
+    line = '0;
+    for (int unsigned i = 8; i < 10; i++) line[64 * (i % 8) +: 64] = {32'(i * 10 + 3), 32'(i * 10 + 1)};
+    beats.push_back(line);
+    model.submit_beats(model.descriptor(KIND_VS, 10, array, 37'd0), beats);
+    model.send(KIND_VSI, 20, target, array);
+    model.send(KIND_VLI, 20, target, array);
+
+    // one element only, then an indexed gather and an indexed scatter over it
+    beats.delete();
+    beats.push_back({448'h0, 32'd40, 32'd44});
+    model.submit_beats(model.descriptor(KIND_VS, 1, array + 37'd8, 37'd0), beats);
+    model.send(KIND_VLI, 4, target, array);
+    beats.delete();
+    beats.push_back({448'h0, 32'd50, 32'd55});
+    model.submit_beats(model.descriptor(KIND_VS, 1, array + 37'd16, 37'd0), beats);
+    model.send(KIND_VSI, 6, target, array);
+    model.send(KIND_VL, 64, target, 37'd0);
+
+    // scatter then gather on one array, and back
+    area = window(2, 16'h400) + 37'h0108;
+    model.send(KIND_VS, 100, area, 37'd0);
+    model.send(KIND_VL, 100, area, 37'd0);
+    model.send(KIND_VLS, 100, area + 37'(99 * 8), -37'sd8);
+    model.send(KIND_VSS, 40, area, 37'd24);
+    model.send(KIND_VLS, 40, area, 37'd24);
+    model.send(KIND_VL, 200, area, 37'd0);
+    model.send(KIND_VS, 200, area, 37'd0);
+    model.send(KIND_VL, 200, area, 37'd0);
+
+    // two scatters to one address, one after the other
+    area = window(3, 16'h400);
+    model.send(KIND_VS, 16, area, 37'd0);
+    model.send(KIND_VSS, 5, area + 37'd8, 37'd0);
+    model.send(KIND_VS, 3, area + 37'd8, 37'd0);
+
+    // one burst merged again and again while its read-merge-rewrite is in flight
+    for (int k = 0; k < 8; k++) model.send(KIND_VS, 1, area + 37'h200 + 37'(k * 8), 37'd0);
+    beats.delete();
+    array = new_list(40, 0);
+    for (int unsigned i = 0; i < 40; i++) put_index(array, i, 32'((i % 2) ? 100 + (i / 2) % 8 : (i / 2) % 6));
+    model.send(KIND_VSI, 40, area + 37'h400, array);
+    model.send(KIND_VL, 8, area + 37'h200, 37'd0);
+    model.send(KIND_VL, 120, area + 37'h400, 37'd0);
+
+    // invalid descriptors keep their place
+    model.send(KIND_VL, 30, area, 37'd0);
+    model.send(3'd3, 1, area, 37'd0);
+    model.send(KIND_VS, 30, area, 37'd0);
+    model.send(3'd7, 1, area, 37'd0);
+    model.send(KIND_VL, 30, area, 37'd0);
+    wait_idle();
+
+    // the same under random traffic
+    for (int k = 0; k < 30; k++) random_descriptor(0);
+    wait_idle();
+  endtask
+
+  // RUN: LATENCY
+  task automatic test_latency();
+    logic [31:0] transpose [64];
+    logic [36:0] matrix;
+    logic [36:0] list;
+    logic [36:0] base;
+    logic [36:0] far;
+    int unsigned baseline;
+    $readmemh("tests/cases/transpose_8x8.hex", transpose);
+    set_host(100, 100, 100, 100);
+    set_controller(100, 10, 40, 1, 100, 100, 0);
+
+    // 8 x 8 transpose: every burst feeds every line
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        matrix = window(k, 16'h500) + 37'(round * 4096);
+        list = new_list(64, 0);
+        for (int unsigned i = 0; i < 64; i++) put_index(list, i, transpose[i]);
+        model.send(KIND_VLI, 64, matrix, list);
+      end
+      wait_idle();
+      if (round == 1) set_host(100, 100, 60, 100);
+    end
+
+    // one element on a rank that is taken away for a while
+    set_host(100, 100, 100, 100);
+    set_controller(100, 10, 20, 0, 100, 100, 0);
+    base = window(1, 16'h100);
+    far = window(2, 16'h0) + 37'h40;
+    list = new_list(128, 0);
+    for (int unsigned i = 0; i < 128; i++) put_index(list, i, (i == 77) ? 32'((far - base) >> 3) : 32'(i));
+    u_mc.block_ranks(4'b0100);
+    baseline = lines_taken;
+    model.send(KIND_VLI, 128, base, list);
+    cycles(600);
+    if (lines_taken - baseline > 9) fail($sformatf("%0d lines delivered past the line waiting for a stolen rank", lines_taken - baseline));
+    u_mc.block_ranks(4'b0000);
+    wait_idle();
+
+    // stolen ranks under a rank-hopping stride, with lines held back now and then
+    set_host(100, 100, 70, 100);
+    set_controller(85, 5, 60, 1, 100, 100, 1);
+    model.send(KIND_VLS, 400, window(0, 16'h600), 37'((1 << 35) + 64));
+    model.send(KIND_VLS, 300, window(0, 16'h600) + 37'h10000, 37'd64);
+    for (int k = 0; k < 20; k++) random_descriptor(0);
+    wait_idle();
+  endtask
+
+  // RUN: APB
+  task automatic test_apb();
+    logic [31:0] data;
+    bit          slverr;
+    bit          finished;
+    logic [11:0] unmapped [5];
+    int unsigned baseline;
+    set_host(100, 100, 100, 100);
+    set_controller(100, 20, 60, 1, 100, 100, 0);
+
+    // reset values and read-only registers
+    apb_expect(REG_CTRL, 0, 32'h1, "CTRL after reset");
+    apb_expect(REG_STATUS, 0, 32'hF1, "STATUS when idle");
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_ID, ID_BASE + lanes, 32'hFFFF_FFFF, "ID after a write");
+    apb_expect(REG_STATUS, 0, 32'hF1, "STATUS after a write");
+    apb_expect(12'h003, ID_BASE + lanes, 32'hFFFF_FFFF, "ID at a byte address");
+
+    // unmapped addresses
+    unmapped = '{12'h00C, 12'h020, 12'h100, 12'h7FC, 12'hFFC};
+    foreach (unmapped[k]) begin
+      logic [11:0] address;
+      address = unmapped[k];
+      apb_access(0, address, '0, data, slverr, finished);
+      if (!finished || !slverr || data != 0) fail($sformatf("read of unmapped %h: error %b data %h", address, slverr, data));
+      apb_access(1, address, 32'h1, data, slverr, finished);
+      if (!finished || !slverr) fail($sformatf("write to unmapped %h answered no error", address));
+    end
+    apb_expect(REG_CTRL, 0, 32'h1, "CTRL after unmapped writes");
+
+    // CTRL
+    apb_write(REG_CTRL, 32'h1);
+    apb_expect(REG_CTRL, 1, 32'h1, "CTRL after setting HALT");
+    apb_write(12'h006, 32'h0);
+    apb_expect(REG_CTRL, 0, 32'h1, "CTRL after a write at a byte address");
+
+    // HALT with an idle engine: nothing starts, the queue fills
+    apb_write(REG_CTRL, 32'h1);
+    u_mc.clear_statistics();
+    model.send(KIND_VL, 16, window(0, 16'h100), 37'd0);
+    model.send(KIND_VS, 16, window(0, 16'h101), 37'd0);
+    model.send(KIND_VLS, 16, window(0, 16'h100), 37'd64);
+    cycles(300);
+    if (u_mc.presented_total() != 0 || completions_taken != 0) fail("a descriptor ran while HALT was set");
+    apb_expect(REG_STATUS, 32'h31, 32'hF1, "STATUS with three descriptors held");
+    apb_write(REG_CTRL, 32'h0);
+    wait_idle();
+    apb_expect(REG_STATUS, 0, 32'hF1, "STATUS after the held descriptors ran");
+    apb_expect(REG_COMPLETED, 3, 32'hFFFF_FFFF, "COMPLETED after three descriptors");
+
+    // HALT while a long gather runs: it finishes, the next waits
+    set_controller(100, 30, 30, 0, 100, 100, 0);
+    set_host(100, 100, 50, 100);
+    model.send(KIND_VL, 3000, window(1, 16'h100), 37'd0);
+    cycles(200);
+    apb_write(REG_CTRL, 32'h1);
+    baseline = completions_taken;
+    u_mc.clear_statistics();
+    model.send(KIND_VL, 16, window(2, 16'h100), 37'd0);
+    model.send(3'd3, 1, window(2, 16'h100), 37'd0);
+    for (int k = 0; k < 5000 && completions_taken == baseline; k++) cycles(10);
+    cycles(400);
+    for (int unsigned burst = 0; burst < 2; burst++) begin
+      if (u_mc.read_count(burst_addr_t'(window(2, 16'h100) >> 6) + burst) != 0) fail("a descriptor started while HALT was set");
+    end
+    if (completions_taken != baseline + 1) fail("a descriptor completed while HALT was set");
+    apb_expect(REG_STATUS, 32'h21, 32'hF1, "STATUS with two descriptors held");
+    apb_write(REG_CTRL, 32'h0);
+    wait_idle();
+    set_host(100, 100, 100, 100);
+
+    // COMPLETED counts, a write clears it
+    apb_write(REG_COMPLETED, 32'h1234);
+    apb_expect(REG_COMPLETED, 0, 32'hFFFF_FFFF, "COMPLETED after a write");
+    baseline = completions_taken;
+    for (int k = 0; k < 6; k++) random_descriptor(0);
+    model.send(3'd7, 3, window(0, 16'h100), 37'd0);
+    wait_idle();
+    apb_expect(REG_COMPLETED, completions_taken - baseline, 32'hFFFF_FFFF, "COMPLETED after a mix");
+
+    // DROPPED counts beats for tags that are not outstanding
+    apb_write(REG_DROPPED, 0);
+    u_mc.send_spurious(8'h11);
+    u_mc.send_spurious(8'hA2);
+    u_mc.send_spurious(8'hFF);
+    wait_idle();
+    apb_expect(REG_DROPPED, 3, 32'hFFFF_FFFF, "DROPPED after three stray beats");
+    apb_write(REG_DROPPED, 0);
+    apb_expect(REG_DROPPED, 0, 32'hFFFF_FFFF, "DROPPED after a write");
+
+    // error counters clear on a write
+    corrupt(window(3, 16'h100) + 37'h8, 72'(1) << 9);
+    corrupt(window(3, 16'h100) + 37'h10, 72'(3) << 9);
+    model.send(KIND_VL, 8, window(3, 16'h100), 37'd0);
+    wait_idle();
+    apb_expect(REG_CORRECTED, 1, 32'hFFFF_FFFF, "CORRECTED after one corrected word");
+    apb_expect(REG_UNCORRECTABLE, 1, 32'hFFFF_FFFF, "UNCORRECTABLE after one bad word");
+    apb_write(REG_CORRECTED, 32'h5);
+    apb_write(REG_UNCORRECTABLE, 32'h0);
+    apb_expect(REG_CORRECTED, 0, 32'hFFFF_FFFF, "CORRECTED after a write");
+    apb_expect(REG_UNCORRECTABLE, 0, 32'hFFFF_FFFF, "UNCORRECTABLE after a write");
+
+    // back-to-back accesses under traffic
+    set_host(80, 80, 80, 80);
+    for (int k = 0; k < 20; k++) random_descriptor(0);
+    for (int k = 0; k < 12; k++) begin
+      apb_expect(REG_ID, ID_BASE + lanes, 32'hFFFF_FFFF, "ID under traffic");
+      apb_read(REG_STATUS, data);
+      if (data[7:4] > 8) fail($sformatf("STATUS shows %0d queued descriptors", data[7:4]));
+    end
+    wait_idle();
+  endtask
+
+  // RUN: CORE RESET
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit          slverr;
+    bit          finished;
+    bit          access_done;
+    bit          write;
+    int unsigned delay;
+
+    // reset alone in mid-traffic, then a descriptor in the first cycle after it ends
+    for (int round = 0; round < 3; round++) begin
+      heavy_stalls();
+      for (int k = 0; k < 40; k++) random_descriptor(0);
+      cycles(random_range(300, 1500));
+      core_reset_pulse(4 + round * 3);
+      set_host(100, 100, 100, 100);
+      model.send((round == 1) ? KIND_VS : KIND_VL, 16, window(round, 16'h101), 37'd0);
+      cycles(1);
+      heavy_stalls();
+      for (int k = 0; k < 15; k++) random_descriptor(0);
+      wait_idle();
+      apb_expect(REG_CTRL, 0, 32'h1, "CTRL after a core reset");
+      apb_expect(REG_COMPLETED, completions_taken, 32'hFFFF_FFFF, "COMPLETED since the core reset");
+      apb_expect(REG_CORRECTED, 0, 32'hFFFF_FFFF, "CORRECTED after a core reset");
+    end
+
+    // APB accesses during a long core reset answer an error and change nothing
+    apb_write(REG_CTRL, 32'h1);
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 0;
+    cycles(20);
+    apb_access(1, REG_CTRL, 32'h1, data, slverr, finished);
+    if (!finished || !slverr) fail("write of CTRL during a core reset answered no error");
+    apb_access(0, REG_ID, '0, data, slverr, finished);
+    if (!finished || !slverr) fail("read of ID during a core reset answered no error");
+    apb_access(1, REG_COMPLETED, 32'h0, data, slverr, finished);
+    if (!finished || !slverr) fail("write of COMPLETED during a core reset answered no error");
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1;
+    repeat (3) @(posedge core_clk);
+    apb_expect(REG_ID, ID_BASE + lanes, 32'hFFFF_FFFF, "ID in the first access after a core reset");
+    apb_expect(REG_CTRL, 0, 32'h1, "CTRL after writes during a core reset");
+
+    // core reset arriving while an APB access crosses
+    for (int round = 0; round < 8; round++) begin
+      write = round % 2;
+      delay = random_range(0, 60);
+      access_done = 0;
+      heavy_stalls();
+      for (int k = 0; k < 10; k++) random_descriptor(0);
+      fork
+        begin
+          if (write) apb_access(1, REG_CTRL, 32'h1, data, slverr, finished);
+          else apb_access(0, REG_ID, '0, data, slverr, finished);
+          access_done = 1;
+        end
+        begin
+          cycles(delay);
+          @(posedge core_clk);
+          #(core_period_ns / 4.0);
+          core_rst_n = 0;
+          cycles(8);
+          while (!access_done) cycles(1);
+          cycles(4);
+          @(posedge core_clk);
+          #(core_period_ns / 4.0);
+          core_rst_n = 1;
+          repeat (3) @(posedge core_clk);
+        end
+      join
+      if (!finished) fail("APB access cut off by a core reset never ended");
+      if (!write && !slverr && data != ID_BASE + lanes) fail($sformatf("read of ID across a core reset ended OKAY with %h", data));
+      apb_expect(REG_CTRL, 0, 32'h1, "CTRL after a write across a core reset");
+      wait_idle();
+    end
+  endtask
+
+  // RUN: APB RESET
+  task automatic apb_reset_pulse(int unsigned length);
+    @(posedge apb_clk);
+    #(apb_period_ns / 4.0);
+    apb_rst_n = 0;
+    repeat (length) @(posedge apb_clk);
+    #(apb_period_ns / 4.0);
+    apb_rst_n = 1;
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit          slverr;
+    bit          finished;
+    int unsigned baseline;
+    heavy_stalls();
+    apb_write(REG_COMPLETED, 0);
+    baseline = completions_taken;
+    for (int k = 0; k < 60; k++) random_descriptor(0);
+
+    for (int round = 0; round < 4; round++) begin
+      cycles(random_range(100, 600));
+
+      // an access cut off by the reset, held on the bus through it
+      @(negedge apb_clk);
+      apb_setup(round % 2, (round % 2) ? REG_CTRL : REG_STATUS, 32'h0);
+      @(negedge apb_clk);
+      apb_penable <= 1;
+      repeat (round % 3) @(negedge apb_clk);
+      apb_reset_pulse(4 + round);
+
+      // first access in the first cycle after the reset ends
+      repeat (3) @(negedge apb_clk);
+      apb_setup(0, REG_ID, 32'h0);
+      apb_complete(data, slverr, finished);
+      if (!finished || slverr || data != ID_BASE + lanes) begin
+        fail($sformatf("first access after an APB reset: ended %b error %b data %h", finished, slverr, data));
+      end
+      apb_expect(REG_CTRL, 0, 32'h1, "CTRL after an APB reset");
+    end
+    wait_idle();
+    apb_expect(REG_COMPLETED, completions_taken - baseline, 32'hFFFF_FFFF, "COMPLETED across APB resets");
+
+    // HALT survives an APB reset
+    apb_write(REG_CTRL, 32'h1);
+    cycles(200);
+    for (int k = 0; k < 6; k++) random_descriptor(0);
+    apb_reset_pulse(6);
+    cycles(300);
+    apb_expect(REG_CTRL, 1, 32'h1, "CTRL after an APB reset");
+    apb_read(REG_STATUS, data);
+    if (!data[0] || data[7:4] == 0) fail($sformatf("STATUS %h with HALT set and descriptors sent", data));
+    apb_write(REG_CTRL, 32'h0);
+    wait_idle();
+    apb_expect(REG_COMPLETED, completions_taken - baseline, 32'hFFFF_FFFF, "COMPLETED after HALT and an APB reset");
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    error_limit = 30;
+    void'($value$plusargs("error_limit=%d", error_limit));
+    edge_count = 0;
+    run_limit = 300000;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    model = new();
+
+    line_take_cycles.delete();
+    accepted_limit = 0;
+    desc_hold = 0;
+    beat_hold = 0;
+    line_hold = 0;
+    cpl_hold = 0;
+    lines_taken = 0;
+    completions_taken = 0;
+    descs_taken = 0;
+    beats_taken = 0;
+    last_line_taken = 0;
+    worst_latency = 0;
+    reset_flushed = 0;
+    powering_up = 1;
+    release_left = 3;
+    reset_edges = 0;
+    scan_reported = 0;
+    apb_reset_edges = 0;
+    apb_release_left = 0;
+    index_cursor = window(3, 16'hF000);
+    full_speed();
+
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    host_desc_valid = 0;
+    host_desc_data = '0;
+    host_wr_valid = 0;
+    host_wr_data = '0;
+    host_rd_ready = 0;
+    host_cpl_ready = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+
+    // both resets, with both clocks running
+    repeat (5) @(posedge apb_clk);
+    #(apb_period_ns / 4.0);
+    apb_rst_n = 1;
+    repeat (10) @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1;
+    repeat (4) @(posedge core_clk);
+
+    apb_read(REG_ID, lanes);
+    if (lanes[31:8] != ID_BASE[31:8] || lanes[7:0] < 2 || lanes[7:0] > 6) begin
+      fail($sformatf("ID reads %h, expected %h plus LANES from 2 to 6", lanes, ID_BASE));
+      lanes = 4;
+    end else begin
+      lanes = lanes[7:0];
+    end
+    $display("run %s, seed %0d, LANES %0d, core_clk %0.3f ns", test_name, seed, lanes, core_period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "gathers": test_gathers();
+      "scatters": test_scatters();
+      "stalls": test_stalls();
+      "ecc": test_ecc();
+      "order": test_order();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "apb": test_apb();
+      "latency": test_latency();
+      "random": test_random();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    wait_idle();
+    cycles(50);
+    if (!traffic_idle()) fail("traffic after the end of the run");
+    compare_memory();
+    $display("%0d cycles, lines %0d, completions %0d, descriptors %0d, scatter beats %0d, worst read-to-line %0d cycles",
+             edge_count, lines_taken, completions_taken, descs_taken, beats_taken, worst_latency);
+    finish_run();
+  end
+
+endmodule
