@@ -29,24 +29,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gse_tb",
-    "files": ["tb/gse_tb_pkg.sv", "tb/gse_ref_model.sv", "tb/gse_mc_model.sv", "tb/gse_tb.sv"],
+    "files": [
+      "tb/gse_tb_pkg.sv",
+      "tb/gse_ref_model.sv",
+      "tb/gse_mc_model.sv",
+      "tb/gse_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gathers",
+      "+test=scatters",
+      "+test=stalls +seed=3",
+      "+test=ecc",
+      "+test=order",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/gse_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/gse.func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/gse.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["Performance Evaluation of an Extended Memory with Gather Functions (IPSJ SIG Technical Report 2010-ARC-192)"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Performance Evaluation of an Extended Memory with Gather Functions (IPSJ SIG Technical Report 2010-ARC-192)"
+    ]
+  }
 }

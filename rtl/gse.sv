@@ -2,7 +2,7 @@
 module gse
   import gse_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // CLOCK AND RESET
   input  logic         core_clk,
