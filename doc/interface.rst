@@ -127,7 +127,7 @@ Ports
    * - ``scan_out``
      - out
      - 12
-     - chain outputs; 0 in functional operation
+     - chain outputs; in functional operation they follow the last register of each chain and carry no meaning
 
 Handshakes
 ----------
@@ -346,6 +346,8 @@ Ordering and collisions
      - the request is replaced or presented again later; no element is lost or duplicated
    * - read data for a tag that is not outstanding
      - dropped and counted in ``DROPPED``
+   * - VSI whose elements overwrite its own index list
+     - the order is free: an index may be read before or after an element of the same descriptor overwrites it
 
 Throughput and latency
 ----------------------

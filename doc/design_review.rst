@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came
+with a failing case worked through the plan, and the plan now carries its fix. The last column names the
+testbench run, model or flow check that covers the case. Testbench runs are named as the testbench names them.
+
+Rows R13 to R18 are faults of the plan found later, by the protocol models (M1, M4, M5 and M6 in the plan's
+section on the models), by unit testbenches and by the first synthesis. Each came with its failing case in the same
+way, and the plan carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Contiguous scatter at LANES 4: every line took a macro read and write to merge and a third read to
+       evict, three accesses in two cycles on single-port macros, so 333 merges per kcycle instead of 500.
+     - serious
+     - Words collect in a merge register. A line that the merge completes goes straight to the four-line write
+       staging. A merge reads the macro line only when it holds words outside the incoming ones.
+     - ``workload`` (``FIGURE wc_merges_per_kcycle`` at least 500), ``scatters`` (random scatter through
+       read-merge-rewrite)
+   * - R2
+     - Eight words of one burst for one assembly bank took eight write cycles (15 cycles to the line). A burst
+       that completes several lines, or lines behind one late element, took 22 to 60 cycles.
+     - serious
+     - At most two words of one entry per assembly bank, ``mc_rd_ready`` throttle, 9 planned cycles, and the
+       count starts at the later of the last word's acceptance and the previous line's delivery, with
+       ``host_rd_ready`` low not counted.
+     - ``latency`` (8 x 8 transpose index list, a stolen rank delaying one element), the bound asserted on every
+       line in every run, ``workload`` (``FIGURE read_to_line_cycles``)
+   * - R3
+     - A ``mc_wr`` beat taken in cycle t and a registered ``mc_wr_ready`` seen only in t+1: the beat is sent twice
+       and every later write carries the previous write's data. The same holds for ``host_rd``, ``host_cpl`` and
+       ``mc_req``.
+     - serious
+     - Where the engine sends, the ready or grant drives the output register's load enable directly (520 ps
+       host, 710 ps controller). Where it receives, ready is a register with a two-entry skid buffer.
+     - ``stalls`` (random ready and grant on every channel, each beat exactly once), sign-off timing of the
+       port paths
+   * - R4
+     - A contiguous scatter writes an index array and leaves a partial line in the write-combine buffer. The next
+       indexed descriptor fetches its list from DRAM and uses the old indices.
+     - serious
+     - An indexed descriptor of either kind starts its index fetch only after every earlier scatter has
+       completed.
+     - ``order`` (contiguous scatter, then indexed scatter and indexed gather on the same array), protocol model
+       (every index fetch reads the data of its point in program order)
+   * - R5
+     - A double-bit error in a partial line is merged and re-encoded as a clean codeword. In an index line it
+       becomes a wild scatter address. In gather data nothing reaches ``host_rd_error``.
+     - serious
+     - Error flags beside the write-combine word enables, per index-ring word and per assembly slot. Flagged words
+       written back are poisoned. Flagged indices make no request. Lines leave with ``host_rd_error`` and
+       descriptors complete with the error bit.
+     - ``ecc`` (single and double errors in gather data, index lines and partial-line reads, poison read back)
+   * - R6
+     - The core loads APB read data and acknowledges, then ``core_rst_n`` clears both before the APB side samples
+       them. The access ends OKAY with zero data, or a write takes effect after the reset.
+     - moderate
+     - The core side of the handshake is reset only by ``apb_rst_n`` synchronized into ``core_clk``, and answers
+       with an error bit while the core is in reset.
+     - ``core_reset`` (APB reads and writes during the reset, an access in the first cycle after it), ``apb_reset``
+   * - R7
+     - A clock-gated register group with its enable low gets no edge during a synchronous reset and keeps an old
+       value. ``host_desc_ready`` is still high at the edge where the input register is cleared.
+     - moderate
+     - Every clock gate opens while its domain is in reset. Ready and valid output registers clear one cycle
+       before the rest of their domain.
+     - four-state reset simulation, ``core_reset`` and ``apb_reset`` (no beat accepted in reset)
+   * - R8
+     - A contiguous gather at byte offset 8: each burst is picked the cycle it forms, the rest of its elements
+       open a second entry, and half the bursts are requested twice (0.75 requests per cycle instead of 0.5).
+     - moderate
+     - An entry is not offered while the descriptor's frontier is on its burst. The plan's section on the
+       protocol models adds the bank mapping that this needs.
+     - ``gathers`` (unaligned contiguous gather, one request per burst), table model (hold rules free of
+       deadlock)
+   * - R9
+     - This kit gave 84 ps of skew with 72 gates below an own trunk. The plan has over 100 gated groups and a leaf
+       budget that one buffer and one gate use up.
+     - serious
+     - SLVT clock cells, every gate output listed to the tree builder and balanced, gates on groups of 16 flops or
+       more, an own buffer per SRAM clock pin, budget 120 + 70 + 120 ps.
+     - the clock insertion and skew script after the first tree (350 ps, 80 ps at SS, registers and macro clock
+       pins)
+   * - R10
+     - Row hits need the last row of each of 256 banks: 4,352 flops and a 256:1 lookup per lane, outside the
+       area estimate.
+     - moderate
+     - A 16-entry list of recently used banks with their last row. Other banks count as misses.
+     - cell count per unit at the first synthesis, ``random`` (more than 16 banks in use)
+   * - R11
+     - Three tiers of register files with 14 um gaps need 143 to 157 um against 135. R0 and MY macros can only face
+       west or east, not the logic drawn above or below them.
+     - moderate
+     - Register files in two facing columns of three (about 121 um), write-combine macros in MY facing east,
+       10 um halos. The kit's end-of-row taps remove the 14 um rule.
+     - CI floorplan check (orientation, keep-outs, pin sides), placement and tap checks of the placed design
+   * - R12
+     - A gather with stride 0 merges 16 elements into one entry, whose two 64-bit metadata words hold eight.
+     - moderate
+     - An entry holds at most eight elements of one burst and at most two per assembly bank. Further elements
+       open a new entry.
+     - ``gathers`` (stride 0, repeated indices), table model (entry limits as invariants)
+   * - R13
+     - An unaligned contiguous gather at word offset 3 with bank ``(j + s) mod 4``: the second burst holds words
+       5 to 7 of slot s and 0 to 4 of slot s + 1, three of them in bank s + 1, so the entry closes and the burst
+       is requested twice (M6).
+     - moderate
+     - Word ``j`` of every slot lies in bank ``j mod 4``. An 8 x 8 transpose then needs up to four requests per
+       burst, which the specification leaves free.
+     - ``gathers`` (unaligned contiguous gathers, one request per burst), table model
+   * - R14
+     - A full line staged for writing and not yet granted, then a scatter element to the same burst: the merge
+       read is granted first and writes the old data back over the new line (M1).
+     - serious
+     - A merge read waits while a write of its burst is staged and not granted.
+     - protocol model, ``scatters`` and ``stalls`` (refused write grants)
+   * - R15
+     - An indexed gather leaves entries on a burst whose rank is stolen while a strided gather holds its own
+       entries: the table fills with held entries and refuses the next bundle for ever (M4).
+     - serious
+     - While the table refuses a bundle and no entry is offered, every valid entry becomes a candidate.
+     - table model, ``stalls`` (stolen ranks)
+   * - R16
+     - The pick that assumes a grant takes the next free tag, and the presented entry holds the last one: both can
+       be granted in consecutive cycles with one tag between them (M5).
+     - serious
+     - Two free tags are set aside before an entry is offered.
+     - table model, ``stalls`` (all gather tags outstanding)
+   * - R17
+     - Contiguous scatter with every write granted: a source held its request until the grant pulse, one cycle
+       after the grant, and the selector ignored it in that cycle, so a write went out every three cycles and the
+       merge rate fell to 333 per kcycle.
+     - serious
+     - A source withdraws a granted request in its pulse cycle and may show its next one there. The write path
+       does, so a write can be granted every two cycles.
+     - ``workload`` (``FIGURE wc_merges_per_kcycle``)
+   * - R18
+     - The first synthesis gave 124,181 cells at LANES 2 and 143,194 at LANES 4, against an estimate of about
+       50,000. The row-hit table and the write-combine buffer hold most of the excess.
+     - moderate
+     - LANES is 2, the setting nearest the estimate. Element, dense-line and merge rates follow the lanes and are
+       listed as open against the goals, which assume LANES 4.
+     - trial synthesis record in runs/, ``workload`` figures
+
