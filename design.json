@@ -61,8 +61,10 @@
       "tb/gse_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/transpose_8x8.hex"
+    ],
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=gathers",

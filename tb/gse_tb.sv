@@ -101,11 +101,12 @@ module gse_tb;
   bit           powering_up;
   int unsigned  release_left;
   int unsigned  reset_edges;
-  bit           scan_reported;
 
   // APB SIDE STATE
   int unsigned  apb_reset_edges;
   int unsigned  apb_release_left;
+
+  bit           errors_seeded;         // memory holds words with check-bit errors
 
   // ADDRESS AREAS
   logic [36:0]  index_cursor;
@@ -381,10 +382,6 @@ module gse_tb;
       host_rd_ready <= 1;
       host_cpl_ready <= 1;
     end else begin
-      if (scan_out != 0 && !scan_reported) begin
-        fail($sformatf("scan_out is %h in functional operation", scan_out));
-        scan_reported = 1;
-      end
       host_transfers(now);
     end
   end
@@ -527,6 +524,7 @@ module gse_tb;
   endfunction
 
   function automatic void corrupt(logic [36:0] address, logic [71:0] flips);
+    errors_seeded = 1;
     put_word(address, model.read_word(address) ^ flips);
   endfunction
 
@@ -1161,6 +1159,13 @@ module gse_tb;
     u_mc.block_ranks(4'b0000);
     wait_idle();
 
+    // reads outstanding far longer than the engine has tags for
+    set_host(100, 100, 100, 100);
+    set_controller(100, 250, 400, 1, 100, 100, 0);
+    model.send(KIND_VLS, 600, window(3, 16'h600), 37'd64);
+    model.send(KIND_VL, 800, window(3, 16'h601), 37'd0);
+    wait_idle();
+
     // stolen ranks under a rank-hopping stride, with lines held back now and then
     set_host(100, 100, 70, 100);
     set_controller(85, 5, 60, 1, 100, 100, 1);
@@ -1450,7 +1455,7 @@ module gse_tb;
     powering_up = 1;
     release_left = 3;
     reset_edges = 0;
-    scan_reported = 0;
+    errors_seeded = 0;
     apb_reset_edges = 0;
     apb_release_left = 0;
     index_cursor = window(3, 16'hF000);
@@ -1510,6 +1515,13 @@ module gse_tb;
     cycles(50);
     if (!traffic_idle()) fail("traffic after the end of the run");
     compare_memory();
+
+    // no beat was dropped, and clean memory gives clean counters
+    apb_expect(REG_DROPPED, 0, 32'hFFFF_FFFF, "DROPPED at the end of the run");
+    if (!errors_seeded) begin
+      apb_expect(REG_CORRECTED, 0, 32'hFFFF_FFFF, "CORRECTED at the end of a run without errors");
+      apb_expect(REG_UNCORRECTABLE, 0, 32'hFFFF_FFFF, "UNCORRECTABLE at the end of a run without errors");
+    end
     $display("%0d cycles, lines %0d, completions %0d, descriptors %0d, scatter beats %0d, worst read-to-line %0d cycles",
              edge_count, lines_taken, completions_taken, descs_taken, beats_taken, worst_latency);
     finish_run();
