@@ -60,3 +60,37 @@ reason = "access held in apb_clk until the synchronized request has been acknowl
 scheme = "qualified"
 from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
 reason = "answer held in core_clk until the synchronized acknowledge has been seen"
+
+# PORT BUDGETS OUTSIDE THE SPECIFICATION'S TABLE
+# Scan ports in the functional mode, and every port in scan shift, keep the functional budgets of their group.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["mc_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["host_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.690]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["apb_p*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
