@@ -99,9 +99,11 @@ request and returns data without stalls.
      - 0.5
      - 500
 
-``LANES`` 4 matches the line rate, so lanes beyond four raise none of these figures. With fewer lanes the gather,
-line and merge rates fall in proportion (2000, 250 and 250 per kcycle at ``LANES`` 2), which is below the goals in
-the block's limits. Those goals therefore fix ``LANES`` at 4 or more.
+The table is for ``LANES`` 4, which matches the line rate, so lanes beyond four raise none of these figures. With
+fewer lanes the gather, line and merge rates fall in proportion (2000, 250 and 250 per kcycle at ``LANES`` 2), below
+the goals in the block's limits, which assume ``LANES`` 4. The trial synthesis gave 124,181 cells at ``LANES`` 2
+and 145,310 at ``LANES`` 4, both far above the estimate of about 50,000, so ``LANES`` is set to 2, the nearest,
+and the three goals stand open (see the trial synthesis record in runs/).
 
 The write-combine macros are single-port and have no bit mask, so their budget is counted per line. A contiguous
 scatter uses no macro cycle. A random scatter costs a read and a write per merge into a line held in the macros,
