@@ -453,7 +453,9 @@ module coalescer
 
   // RANK SELECTOR
   // Both next requests are formed from state, one for a grant of the presented request and one without,
-  // and the late grant only chooses between them.
+  // and the late grant only chooses between them. Both rank row hits as they stand at the start of the cycle.
+  // The row-hit update for a grant is written in the same cycle and counts from the next pick on, which keeps
+  // the bank and row compare off the pick.
   logic [ENTRIES-1:0] candidate_kept;
   logic [ENTRIES-1:0] candidate_taken;
   logic [ENTRIES-1:0] pick_kept;
@@ -479,9 +481,8 @@ module coalescer
     .rst_n           (rst_n),
     .youngest        (entry_reserve),
     .candidate_kept  (candidate_kept),
-    .row_hit_kept    (entry_row_hit),
     .candidate_taken (candidate_taken),
-    .row_hit_taken   (entry_row_hit_granted),
+    .row_hit         (entry_row_hit),
     .pick_kept       (pick_kept),
     .pick_taken      (pick_taken)
   );

@@ -5,9 +5,8 @@ module coalescer_select (
 
   input  logic [31:0] youngest,        // entries that become younger than all others
   input  logic [31:0] candidate_kept,  // candidates if the presented request is not granted
-  input  logic [31:0] row_hit_kept,
   input  logic [31:0] candidate_taken, // candidates if it is granted
-  input  logic [31:0] row_hit_taken,
+  input  logic [31:0] row_hit,
   output logic [31:0] pick_kept,
   output logic [31:0] pick_taken
 );
@@ -57,8 +56,8 @@ module coalescer_select (
   logic [ENTRIES-1:0] hits_kept;
   logic [ENTRIES-1:0] hits_taken;
 
-  assign hits_kept = candidate_kept & row_hit_kept;
-  assign hits_taken = candidate_taken & row_hit_taken;
+  assign hits_kept = candidate_kept & row_hit;
+  assign hits_taken = candidate_taken & row_hit;
   assign pick_kept = |hits_kept ? oldest(hits_kept, older_q) : oldest(candidate_kept, older_q);
   assign pick_taken = |hits_taken ? oldest(hits_taken, older_q) : oldest(candidate_taken, older_q);
 

@@ -407,12 +407,16 @@ module wcb #(
   end
 
   // EVICTION
+  // The victim is chosen over two cycles, the pick and then its line, because the search and the line multiplexer
+  // span the whole buffer. A victim whose line is reallocated between the two is dropped.
+  logic [LINES-1:0] alloc_onehot;
   logic             victim_valid;
   logic [5:0]       victim_index;
   logic [5:0]       victim_pointer;   // round-robin start of the victim search
   logic [LINES-1:0] eligible;
   logic [LINES-1:0] victim_upper;
   logic [LINES-1:0] victim_pick;
+  logic [LINES-1:0] victim_pick_q;
   logic [30:0]      victim_pick_line;
   logic             flushing;
   logic             evict_want;
@@ -429,7 +433,7 @@ module wcb #(
     victim_pick = (|victim_upper) ? lowest_set(victim_upper) : lowest_set(eligible);
     victim_pick_line = '0;
     for (int e = 0; e < LINES; e++) begin
-      victim_pick_line |= victim_pick[e] ? entry_line[e] : 31'd0;
+      victim_pick_line |= victim_pick_q[e] ? entry_line[e] : 31'd0;
     end
 
     flushing = head_valid & head.last & (remaining == '0);
@@ -442,14 +446,16 @@ module wcb #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      victim_pick_q <= '0;
       victim_valid <= 1'b0;
       victim_index <= '0;
       victim_pointer <= '0;
       ev_valid <= 1'b0;
       ev_slot <= '0;
     end else begin
-      victim_valid <= |victim_pick;
-      victim_index <= encode(victim_pick);
+      victim_pick_q <= victim_pick;
+      victim_valid <= |(victim_pick_q & ~alloc_onehot);
+      victim_index <= encode(victim_pick_q);
       if (evict_start) begin
         victim_pointer <= victim_index + 6'd1;
         ev_valid <= 1'b1;
@@ -526,7 +532,6 @@ module wcb #(
   end
 
   // ENTRY UPDATE
-  logic [LINES-1:0] alloc_onehot;
   logic [LINES-1:0] write_onehot;
   logic [LINES-1:0] drop_onehot;
   logic [LINES-1:0] lock_onehot;
