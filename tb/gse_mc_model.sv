@@ -33,6 +33,8 @@ module gse_mc_model
   int unsigned steal_on_max;             // longest stretch a rank stays available
   int unsigned steal_off_max;            // longest stretch a rank stays stolen
   logic [3:0]  rank_blocked;             // ranks held unavailable by the test
+  bit          writes_refused;           // write requests get no grant, reads still do
+  bit          newest_first;             // in-order mode returns the youngest ready read first
 
   // MEMORY AND STATISTICS
   burst_t      memory [burst_addr_t];
@@ -50,6 +52,9 @@ module gse_mc_model
   int unsigned spurious_taken;
   int unsigned beats_taken;
   logic [7:0]  spurious_tags [$];
+  int unsigned reversed_reads;           // reads returned ahead of an older read of their burst
+  logic [7:0]  reset_read_tags [$];      // reads held when the last core reset came
+  int unsigned reset_write_count;        // writes without data held then
 
   // OUTSTANDING READS BY TAG
   bit          read_busy [256];
@@ -90,6 +95,10 @@ module gse_mc_model
     steal_on_max = 60;
     steal_off_max = 30;
     rank_blocked = '0;
+    writes_refused = 0;
+    newest_first = 0;
+    reversed_reads = 0;
+    reset_write_count = 0;
     errors = 0;
     beats_taken = 0;
     edge_count = 0;
@@ -132,6 +141,30 @@ module gse_mc_model
 
   function automatic void block_ranks(logic [3:0] ranks);
     rank_blocked = ranks;
+  endfunction
+
+  function automatic void refuse_writes(bit refuse);
+    writes_refused = refuse;
+  endfunction
+
+  function automatic void return_newest_first(bit newest);
+    newest_first = newest;
+  endfunction
+
+  function automatic int unsigned reversed_total();
+    return reversed_reads;
+  endfunction
+
+  function automatic int unsigned reset_reads();
+    return reset_read_tags.size();
+  endfunction
+
+  function automatic logic [7:0] reset_read_tag(int unsigned position);
+    return reset_read_tags[position];
+  endfunction
+
+  function automatic int unsigned reset_writes();
+    return reset_write_count;
   endfunction
 
   function automatic int unsigned read_total();
@@ -331,7 +364,7 @@ module gse_mc_model
       best = eligible[0];
       best_order = read_order[best];
       foreach (eligible[k]) begin
-        if (read_order[eligible[k]] < best_order) begin
+        if (newest_first ? read_order[eligible[k]] > best_order : read_order[eligible[k]] < best_order) begin
           best = eligible[k];
           best_order = read_order[best];
         end
@@ -356,6 +389,11 @@ module gse_mc_model
     now = edge_count + 1;
 
     if (!rst_n) begin
+      if (reads_outstanding != 0 || write_queue.size() != 0) begin
+        reset_read_tags.delete();
+        for (int t = 0; t < 256; t++) if (read_busy[t]) reset_read_tags.push_back(8'(t));
+        reset_write_count = write_queue.size();
+      end
       abandon();
       mc_req_grant <= 0;
       mc_rd_valid <= 0;
@@ -375,7 +413,7 @@ module gse_mc_model
         if (!avail_history[(now - 2) % 4][mc_req_rank]) begin
           report($sformatf("request for rank %0d, which was not available two cycles earlier", mc_req_rank));
         end
-        grant = avail[mc_req_rank] && random_percent(grant_percent);
+        grant = avail[mc_req_rank] && random_percent(grant_percent) && !(mc_req_write && writes_refused);
         if (grant) begin
           if (mc_req_write) take_write(request_burst(), now);
           else take_read(request_burst(), mc_req_tag, now);
@@ -410,6 +448,12 @@ module gse_mc_model
         if (beat_spurious) begin
           spurious_taken++;
         end else begin
+          for (int t = 0; t < 256 && newest_first; t++) begin
+            if (read_busy[t] && t != int'(beat_tag) && read_burst[t] == read_burst[beat_tag] && read_order[t] < read_order[beat_tag]) begin
+              reversed_reads++;
+              break;
+            end
+          end
           read_busy[beat_tag] = 0;
           reads_outstanding--;
           last_accept[read_burst[beat_tag]] = now;

@@ -766,6 +766,7 @@ module gse_tb;
   task automatic test_gathers();
     logic [36:0] base;
     logic [36:0] list;
+    int unsigned reversed;
     set_host(90, 100, 70, 80);
     set_controller(100, 10, 40, 1, 100, 100, 0);
 
@@ -778,6 +779,11 @@ module gse_tb;
     check_contiguous(window(1, 16'h101) + 37'h0010, 7);
     check_contiguous(window(2, 16'h100) + 37'h0408, 9);
     check_contiguous(window(3, 16'h101) + 37'h0630, 17);
+
+    // every word offset inside a burst
+    for (int offset = 8; offset < 64; offset += 8) begin
+      check_contiguous(window(offset / 16, 16'h102) + 37'(offset * 1024 + offset), 90 + offset / 8);
+    end
 
     // stride 0: one request serves at most eight elements
     base = window(0, 16'h101) + 37'h5018;
@@ -828,6 +834,26 @@ module gse_tb;
     list = new_list(9, 0);
     for (int unsigned i = 0; i < 9; i++) put_index(list, i, random_below(512));
     model.send(KIND_VLI, 9, window(3, 16'h101), list);
+
+    // several reads of one burst, the youngest returned first
+    base = window(1, 16'h103) + 37'h0240;
+    wait_idle();
+    u_mc.clear_statistics();
+    reversed = u_mc.reversed_total();
+    set_controller(100, 1, 1, 0, 0, 100, 0);
+    u_mc.return_newest_first(1);
+    model.send(KIND_VLS, 20, base + 37'd24, 37'd0);
+    model.send(KIND_VL, 8, base, 37'd0);
+    for (int k = 0; k < 500 && u_mc.read_count(base[36:6]) < 3; k++) cycles(1);
+    cycles(20);
+    set_controller(100, 1, 1, 0, 100, 100, 0);
+    wait_idle();
+    u_mc.return_newest_first(0);
+    if (u_mc.read_count(base[36:6]) < 3 || u_mc.reversed_total() == reversed) begin
+      fail($sformatf("burst %h read %0d times with %0d returns ahead of an older read, expected 3 reads and a reversal",
+                     base, u_mc.read_count(base[36:6]), u_mc.reversed_total() - reversed));
+    end
+    set_controller(100, 10, 40, 1, 100, 100, 0);
 
     // the longest descriptor
     wait_idle();
@@ -902,6 +928,26 @@ module gse_tb;
     model.send(KIND_VL, 16, window(3, 16'h101) + 37'h0400, 37'd0);
     model.send(KIND_VLS, 40, window(1, 16'h101) + 37'h0010, 37'd72);
 
+    // a one-word scatter into a whole burst whose write is refused for a while; the merge read must see the
+    // first scatter's data
+    wait_idle();
+    set_controller(100, 10, 40, 1, 100, 100, 0);
+    for (int round = 0; round < 3; round++) begin
+      int unsigned baseline;
+      base = window(round, 16'h102) + 37'(round * 4096);
+      wait_idle();
+      baseline = completions_taken;
+      u_mc.refuse_writes(1);
+      model.send(KIND_VS, 8, base, 37'd0);
+      model.send(KIND_VS, 1, base + 37'(8 * ((round * 5 + 3) % 8)), 37'd0);
+      cycles(100);
+      if (completions_taken != baseline) fail("a scatter completed while its write request had no grant");
+      u_mc.refuse_writes(0);
+      wait_idle();
+      compare_burst(base[36:6], "one-word scatter after a whole-burst scatter");
+    end
+    set_controller(90, 10, 40, 1, 100, 80, 0);
+
     // random mix of scatters
     for (int k = 0; k < 20; k++) begin
       random_descriptor(0);
@@ -910,7 +956,57 @@ module gse_tb;
   endtask
 
   // RUN: STALLS
+  // Gathers that wait on a burst of a stolen rank; nothing may leave while it is stolen, and all must finish
+  // once it is back.
+  task automatic stolen_burst(logic [36:0] base, logic [36:0] list, int unsigned elements, logic [127:0] follower,
+                              string what);
+    logic [36:0] stuck;
+    int unsigned baseline;
+    stuck = {follower[68:35], 3'b000};
+    wait_idle();
+    u_mc.block_ranks(4'b0001 << stuck[36:35]);
+    cycles(4);
+    baseline = lines_taken;
+    model.send(KIND_VLI, elements, base, list);
+    model.submit(follower);
+    cycles(1500);
+    if (lines_taken != baseline) fail($sformatf("%s: %0d lines left while the first line waited for a stolen rank", what, lines_taken - baseline));
+    u_mc.block_ranks(4'b0000);
+    wait_idle();
+  endtask
+
   task automatic test_stalls();
+    logic [36:0] base;
+    logic [36:0] stuck;
+    logic [36:0] list;
+
+    // one indexed element on a stolen burst, then a stride-0 gather on that burst over more than 64 lines
+    set_host(100, 100, 100, 100);
+    set_controller(100, 10, 40, 1, 100, 100, 0);
+    base = window(1, 16'h102);
+    stuck = window(2, 16'h002) + 37'h0158;
+    list = new_list(16, 0);
+    for (int unsigned i = 0; i < 16; i++) put_index(list, i, (i == 5) ? 32'((stuck - base) >> 3) : 32'(i * 8));
+    stolen_burst(base, list, 16, model.descriptor(KIND_VLS, 600, stuck, 37'd0), "stride-0 gather behind a stolen burst");
+
+    // every fourth indexed element on a stolen burst, then a contiguous gather from it
+    base = window(1, 16'h103);
+    stuck = window(2, 16'h003) + 37'h0400;
+    list = new_list(256, 0);
+    for (int unsigned i = 0; i < 256; i++) begin
+      put_index(list, i, (i % 4 == 0) ? 32'(((stuck - base) >> 3) + (i / 4) % 8) : 32'(i + 4096));
+    end
+    stolen_burst(base, list, 256, model.descriptor(KIND_VL, 64, stuck, 37'd0), "contiguous gather behind a stolen burst");
+
+    // read data in the cycle after its grant
+    set_controller(100, 1, 1, 0, 100, 100, 0);
+    for (int k = 0; k < 12; k++) random_descriptor(0);
+    wait_idle();
+    set_host(70, 70, 60, 70);
+    set_controller(75, 1, 2, 1, 90, 80, 1);
+    for (int k = 0; k < 12; k++) random_descriptor(0);
+    wait_idle();
+
     heavy_stalls();
     for (int k = 0; k < 25; k++) random_descriptor(0);
     wait_idle();
@@ -1313,6 +1409,54 @@ module gse_tb;
       apb_expect(REG_CTRL, 0, 32'h1, "CTRL after a core reset");
       apb_expect(REG_COMPLETED, completions_taken, 32'hFFFF_FFFF, "COMPLETED since the core reset");
       apb_expect(REG_CORRECTED, 0, 32'hFFFF_FFFF, "CORRECTED after a core reset");
+    end
+
+    // a reset while the controller holds granted reads and writes without data, which it drops; a late beat
+    // for one of those reads is then dropped and counted, and nothing else moves
+    for (int round = 0; round < 2; round++) begin
+      int unsigned waited;
+      int unsigned presented;
+      logic [31:0] completed;
+      set_host(100, 100, 100, 100);
+      if (round == 0) begin
+        set_controller(100, 400, 600, 1, 100, 0, 0);
+        model.send(KIND_VS, 16, window(0, 16'h102), 37'd0);
+        model.send(KIND_VSS, 40, window(0, 16'h102) + 37'h0408, 37'd16);
+      end else begin
+        set_controller(100, 400, 600, 1, 100, 100, 0);
+        model.send(KIND_VL, 300, window(1, 16'h102), 37'd0);
+      end
+      waited = 0;
+      while (waited < 3000 && (u_mc.open_reads() < ((round == 0) ? 2 : 30) || (round == 0 && u_mc.open_writes() == 0))) begin
+        cycles(1);
+        waited++;
+      end
+      core_reset_pulse(5);
+      if (u_mc.reset_reads() < 2 || (round == 0 && u_mc.reset_writes() == 0)) begin
+        fail($sformatf("the controller held %0d reads and %0d writes at the core reset, expected reads%s", u_mc.reset_reads(),
+                       u_mc.reset_writes(), (round == 0) ? " and writes" : ""));
+      end
+      full_speed();
+      wait_idle();
+      apb_write(REG_DROPPED, 0);
+      apb_read(REG_COMPLETED, completed);
+      presented = u_mc.presented_total();
+      u_mc.send_spurious(u_mc.reset_read_tag(u_mc.reset_reads() / 2));
+      wait_idle();
+      cycles(40);
+      apb_expect(REG_DROPPED, 1, 32'hFFFF_FFFF, "DROPPED after a stale beat");
+      apb_expect(REG_COMPLETED, completed, 32'hFFFF_FFFF, "COMPLETED after a stale beat");
+      apb_expect(REG_CORRECTED, 0, 32'hFFFF_FFFF, "CORRECTED after a stale beat");
+      apb_expect(REG_UNCORRECTABLE, 0, 32'hFFFF_FFFF, "UNCORRECTABLE after a stale beat");
+      apb_expect(REG_STATUS, 0, 32'hF1, "STATUS after a stale beat");
+      if (u_mc.presented_total() != presented) fail("a request was presented after a stale beat");
+      apb_write(REG_DROPPED, 0);
+
+      // the dropped tags are issued again
+      heavy_stalls();
+      for (int k = 0; k < 10; k++) random_descriptor(0);
+      model.send(KIND_VL, 200, window(2, 16'h102), 37'd0);
+      wait_idle();
     end
 
     // APB accesses during a long core reset answer an error and change nothing
