@@ -625,6 +625,9 @@ Other choices that the models fix:
   bundle register, and it belongs to that element's descriptor.
 - The row-hit bit of an entry opened in the cycle of a grant to its bank is taken from the list before the grant,
   and may stay stale until the next grant to that bank. Only the pick order depends on it.
+- Both precomputed picks rank the row-hit bits as they stand at the start of the cycle. The update for a grant is
+  written in the same cycle and counts from the next pick on. This came from the first placement, where the bank
+  and row compare inside the pick missed the period by 504 ps, and it changes only the order of requests.
 - A scatter's elements wait for the previous scatter's lines to leave the write-combine buffer, so a line never
   mixes two descriptors' completions.
 - A scatter whose own elements overwrite its index list (VSI) reads some indices before and some after those
