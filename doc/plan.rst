@@ -557,7 +557,9 @@ What the models leave out:
   not modelled.
 - ``gse_table`` is scaled down. An entry holds two elements with at most one per assembly bank, lines have two
   words and there are two assembly banks. Contiguous and strided descriptors ascend through the four bursts, and
-  descending strides, the mirror case, are not modelled separately. The recent-bank list holds one bank.
+  descending strides, the mirror case, are not modelled separately. The recent-bank list holds one bank. Its pick
+  after a grant ranks the updated row-hit bits, where the RTL ranks those at the start of the cycle. None of its
+  checks depends on the order of picks, so the model was not rerun for that change.
   The auxiliary sources are left out, since their grants look to the table like refused grants. The read path is
   one cycle long and ``host_rd`` is always ready.
 - The first table model chose the burst of every element inside the cycle rule and kept the rank vector as a
