@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST MODE
 if {$mode eq "func"} {
-    # Functional mode: scan_mode and scan_en low. The testbench holds both low in every functional run.
+    # Functional mode holds scan_mode and scan_en low, as the testbench does in every run.
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 }

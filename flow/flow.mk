@@ -3,6 +3,7 @@ GSE_DESIGN ?= design.json
 GSE_BUILD ?= build/gse
 OPENROAD ?= openroad
 YOSYS ?= yosys
+SIGNOFF_CONFIG ?= signoff/gse.toml
 export GSE_DESIGN GSE_BUILD
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -17,24 +18,24 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(GSE_BUILD)/synth.md5: FORCE
+$(GSE_BUILD)/synth.md5: flow-always
 	$(call stamp,$(GSE_DESIGN) $(RTL_FILES) flow/synth.tcl flow/settings.tcl)
 $(GSE_BUILD)/synth.v: $(GSE_BUILD)/synth.md5
 	$(YOSYS) -c flow/synth.tcl > $(GSE_BUILD)/logs/synth.log 2>&1 || (tail -20 $(GSE_BUILD)/logs/synth.log; exit 1)
 
-$(GSE_BUILD)/floorplan.md5: $(GSE_BUILD)/synth.v FORCE
+$(GSE_BUILD)/floorplan.md5: $(GSE_BUILD)/synth.v flow-always
 	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON))
-$(GSE_BUILD)/macros.md5: $(GSE_BUILD)/floorplan.odb FORCE
+$(GSE_BUILD)/macros.md5: $(GSE_BUILD)/floorplan.odb flow-always
 	$(call stamp,$< flow/macros.tcl $(FLOW_COMMON))
-$(GSE_BUILD)/pins.md5: $(GSE_BUILD)/macros.odb FORCE
+$(GSE_BUILD)/pins.md5: $(GSE_BUILD)/macros.odb flow-always
 	$(call stamp,$< flow/pins.tcl $(FLOW_COMMON))
-$(GSE_BUILD)/pdn.md5: $(GSE_BUILD)/pins.odb FORCE
+$(GSE_BUILD)/pdn.md5: $(GSE_BUILD)/pins.odb flow-always
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
-$(GSE_BUILD)/scan.md5: $(GSE_BUILD)/pdn.odb FORCE
+$(GSE_BUILD)/scan.md5: $(GSE_BUILD)/pdn.odb flow-always
 	$(call stamp,$< flow/scan.tcl $(FLOW_COMMON))
-$(GSE_BUILD)/global_place.md5: $(GSE_BUILD)/scan.odb FORCE
+$(GSE_BUILD)/global_place.md5: $(GSE_BUILD)/scan.odb flow-always
 	$(call stamp,$< flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC))
-$(GSE_BUILD)/place.md5: $(GSE_BUILD)/global_place.odb FORCE
+$(GSE_BUILD)/place.md5: $(GSE_BUILD)/global_place.odb flow-always
 	$(call stamp,$< flow/place.tcl flow/picture.py $(FLOW_COMMON) $(FLOW_SDC))
 
 # OpenROAD reads its script as it goes, so each run takes a copy that later edits cannot reach.
@@ -43,8 +44,8 @@ $(GSE_BUILD)/%.odb: $(GSE_BUILD)/%.md5
 	$(OPENROAD_RUN) $(GSE_BUILD)/logs/$*.tcl > $(GSE_BUILD)/logs/$*.log 2>&1 || (tail -20 $(GSE_BUILD)/logs/$*.log; exit 1)
 
 .PRECIOUS: $(GSE_BUILD)/%.odb $(GSE_BUILD)/%.md5
-.PHONY: FORCE synth floorplan macros pins pdn scan global_place place ci-flow check-floorplan check-floorplan-selftest
-FORCE:
+.PHONY: flow-always synth floorplan macros pins pdn scan global_place place ci-flow check-floorplan check-floorplan-selftest
+flow-always:
 
 synth: $(GSE_BUILD)/synth.v
 floorplan macros pins pdn scan global_place place: %: $(GSE_BUILD)/%.odb
@@ -52,8 +53,8 @@ floorplan macros pins pdn scan global_place place: %: $(GSE_BUILD)/%.odb
 # CI
 # Synthesis through global placement, the early sign-off on the placed database, and the floorplan check.
 ci-flow: $(GSE_BUILD)/global_place.odb
-	signoff run signoff/gse.toml --early $(GSE_BUILD)/global_place.odb
-	$(MAKE) check-floorplan check-floorplan-selftest
+	signoff run $(SIGNOFF_CONFIG) --early $(GSE_BUILD)/global_place.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan check-floorplan-selftest
 
 check-floorplan: $(GSE_BUILD)/global_place.odb
 	CHECK_ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl

@@ -7,13 +7,11 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-# scan_en is held low while cells are placed, so that its fanout to every flop does not steer the placer. Hold
-# repair later sees it free, with the shift paths.
-set_case_analysis 0 [get_ports scan_en]
+# This stage ends the CI flow and places by wire length alone. Timing-driven placement follows in the place stage,
+# once the electrical repair has buffered the high-fanout nets.
 set start [clock seconds]
-global_placement -timing_driven -density $place_density
+global_placement -density $place_density
 puts "global placement took [expr {[clock seconds] - $start}] s"
-unset_case_analysis [get_ports scan_en]
 
 # SCAN CHAINS
 # The port or clock-gate input that clocks a register, followed back through gates and buffers to a port
@@ -29,10 +27,10 @@ proc clock_source {net} {
     }
 }
 
-# A synchronizer's first stage takes its D straight from a port or from a register of the other domain.
+# A synchronizer's first stage takes its D straight from an asynchronous port or from a register of the other domain.
 proc first_stage {flop domain} {
     set net [[$flop findITerm D] getNet]
-    foreach term [$net getBTerms] { return 1 }
+    foreach term [$net getBTerms] { return [expr {[$term getName] in $::async_inputs}] }
     foreach pin [$net getITerms] {
         if {![$pin isOutputSignal]} continue
         set driver [$pin getInst]
@@ -85,9 +83,16 @@ foreach {domain chains} $plan {
 }
 close $out
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind. Each constant input now gets its own, beside it.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 # LEGAL PLACEMENT
 detailed_placement
 global_connect
+
+# SUPPLY CONNECTIONS
 foreach net {VDD VSS} {
     if {![check_power_grid -net $net -error_file $reports/grid_$net.rpt]} { error "$net has unconnected parts" }
 }
@@ -99,10 +104,10 @@ check_setup -unconstrained_endpoints
 set unconstrained [string trim [sta::redirect_string_end]]
 report_to global_place_timing.txt {
     puts "unconstrained endpoints: [expr {$unconstrained eq "" ? "none" : $unconstrained}]"
-    puts "hold, scan_en free:"
+    puts "hold, test ports free:"
     report_worst_slack -min
-    set_case_analysis 0 [get_ports scan_en]
-    puts "setup before repair, scan_en low:"
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    puts "setup before repair, test ports low:"
     report_worst_slack -max
     report_tns -max
 }

@@ -6,22 +6,25 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-# ELECTRICAL REPAIR AND TIMING-DRIVEN PLACEMENT
-# scan_en is free for the electrical repair, which builds its tree, and held low as in functional mode while the
-# placer and the setup repair weigh paths. Hold repair sees it free again, with the shift paths.
+# ELECTRICAL REPAIR
+# Every switching port gets its own buffer, which also drives the 10 fF outside load within the slew limit.
+buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
-global_placement -timing_driven -incremental -density $place_density
 detailed_placement
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
 
 # TIMING REPAIR AT SS AND FF
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports scan_en]
+# Setup is repaired with the test ports held low as in functional mode, hold with them free so that the shift paths
+# are repaired too. Buffer removal is skipped, because its slew estimate stalled setup repair for over 20 minutes on
+# this netlist.
+set test_ports {scan_en scan_mode}
+set_case_analysis 0 [get_ports $test_ports]
+estimate_parasitics -placement
+repair_timing -setup -skip_buffer_removal -repair_tns 100
+unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $hold_margin
+
+# The moves of timing repair leave some slews over the limit, mostly at output ports.
+repair_design
 detailed_placement
 optimize_mirroring
 global_connect
@@ -36,17 +39,17 @@ report_to place_timing.txt {
     puts "CONSTRAINTS"
     check_setup -verbose
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    puts "\nHOLD AT SS AND FF, SCAN_EN FREE"
+    puts "\nHOLD AT SS AND FF, TEST PORTS FREE"
     report_worst_slack -min
     report_tns -min
     puts "\nWORST HOLD PATHS AT FF"
-    report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -format summary
-    set_case_analysis 0 [get_ports scan_en]
-    puts "\nSETUP AT SS, SCAN_EN LOW"
+    report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary
+    set_case_analysis 0 [get_ports $test_ports]
+    puts "\nSETUP AT SS, TEST PORTS LOW"
     report_worst_slack -max
     report_tns -max
     puts "\nWORST PATHS AT SS"
-    report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -format summary
+    report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary
     puts "\nWORST PATH AT SS"
     report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {fanout cap slew}
 }

@@ -7,7 +7,6 @@ set macro_masters {fakeram7_64x256 fakeregfile_128x64}
 set macro_lefs [lmap master $macro_masters {string cat $platform/lef/$master.lef}]
 set macro_libs [lmap master $macro_masters {string cat $lib_dir/$master.lib}]
 set site asap7sc7p5t
-set row_height 0.270
 
 # Liberty of one threshold flavour (L, SL) at one corner (SS, FF, TT)
 proc kit_libs {flavour corner} {
@@ -26,7 +25,7 @@ set threads 4
 file mkdir $reports
 
 # SYNTHESIS
-set synth_flavours {L SL}                 ;# ABC picks from both; flops and ties come from the first
+set synth_flavours {L SL}                 ;# flops and ties from the first, logic from both
 set synth_clock_ps 1250
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* SDF* ICG* DHL* DLL* DFFASRHQN*}
 set slvt_share_max 0.25
@@ -63,10 +62,13 @@ set macro_strap_width 0.12
 set core_strap_pitch 10.8
 set macro_strap_pitch 4.32
 
+# SCAN
+set scan_chains 12
+set apb_chain 11                          ;# the apb_clk registers, scan_in and scan_out bit 11
+set async_inputs {core_rst_n apb_rst_n}   ;# ports that only synchronizers sample
+
 # PLACEMENT
 set place_density 0.64
 set hold_margin 10                        ;# ps, against the ideal clock before the tree
-set signal_layers {M2 M7}                 ;# the router's range; M1 carries only cell pins
-set scan_chains 12
-set apb_chain 11                          ;# the apb_clk registers, scan_in and scan_out bit 11
+set signal_layers {M2 M7}                 ;# the router's range, with M1 for cell pins only
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFHx2_* SDFHx3_* SDFHx4_* SDFL* DFFL* ICG* DHL* DLL* DFFASRHQN*}

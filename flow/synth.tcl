@@ -31,8 +31,8 @@ foreach lib [concat $all_libs $macro_libs] { read_liberty -lib -overwrite $lib }
 read_slang --top $top --keep-hierarchy --ignore-assertions {*}$sources
 hierarchy -check -top $top
 
-# Units stay whole until mapped, so that their cells can be counted.
-# Slang names each elaborated module after its instance path, which sets them apart from the kit's cells.
+# Units stay whole until mapped, so that their cells can be counted. Slang names each elaborated module after its
+# instance path, which sets them apart from the kit's cells.
 set units [tee -q -s result.string select -list-mod $top/c:* %M]
 foreach unit [split [string trim $units] "\n"] {
     if {[string first $ $unit] >= 0} { setattr -mod -set keep_hierarchy 1 $unit }
@@ -46,7 +46,7 @@ splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
 # MAPPING
-# Without the adder map, ABC builds the adders and comparators for delay; FAx1 and HAxp5 are slow at the slow corner.
+# The kit's adder map is left out, because FAx1 and HAxp5 are slow at the slow corner. ABC builds the adders for delay.
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt -purge
 set constraints $build/synth.constr

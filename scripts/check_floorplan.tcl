@@ -38,19 +38,17 @@ if {$macro_halo < 9.5 || $macro_halo > 10.5} { lappend problems "macro halo $mac
 verdict settings $problems
 
 # OUTLINE AND UTILIZATION
-# The floorplan counts every flop as SDFHx1, which the scan stage makes of it, so the placed design is held to
-# that figure. A core at the register-file minimum height may stand below it.
+# The floorplan counts every flop as the SDFHx1 it becomes. A core at the register-file minimum height may stand
+# below the planned utilization.
 set problems {}
 set ratio [expr {$core_width / $core_height}]
 if {abs($ratio - $aspect) > 0.02} { lappend problems [format "core %.1f by %.1f um, ratio %.3f" $core_width $core_height $ratio] }
 set logic 0.0
-set flops 0
 set flavours {}
 foreach inst $cells {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP"} continue
     set logic [expr {$logic + [um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[string match SDFH* [$master getName]]} { incr flops }
     regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
     dict incr flavours $flavour
 }
@@ -231,6 +229,18 @@ proc clock_source {net} {
         set net [[$inst findITerm $input] getNet]
     }
 }
+# A synchronizer's first stage takes its D straight from an asynchronous port or from a register of another clock.
+proc first_stage {flop} {
+    set net [[$flop findITerm D] getNet]
+    foreach term [$net getBTerms] { return [expr {[$term getName] in $::async_inputs}] }
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set driver [$pin getInst]
+        if {[$driver findITerm SI] eq "NULL"} { return 0 }
+        return [expr {[clock_source [[$driver findITerm CLK] getNet]] ne [clock_source [[$flop findITerm CLK] getNet]]}]
+    }
+    return 0
+}
 proc loads {net} {
     set found {}
     foreach pin [$net getITerms] {
@@ -288,10 +298,7 @@ if {$self && $self == [llength $registers] && !$stitched} {
         }
         if {![reaches_port $net "scan_out\[$chain\]"]} { lappend problems "chain $chain does not reach scan_out\[$chain\]" }
         if {[dict size $domains] != 1} { lappend problems "chain $chain crosses clocks [dict keys $domains]" }
-        if {$last ne ""} {
-            set source [[[$last findITerm D] getNet] getBTerms]
-            if {[llength $source]} { lappend problems "chain $chain ends on [$last getName], which samples a port" }
-        }
+        if {$last ne "" && [first_stage $last]} { lappend problems "chain $chain ends on [$last getName], a synchronizer's first stage" }
         puts [format "    chain %2d: %5d flops on %s" $chain $length [dict keys $domains]]
     }
     if {[dict size $seen] != [llength $registers]} {

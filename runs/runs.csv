@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+gse-synth-1,2026-12-19,uncommitted,synth,,,,,,25566,143013
+gse-gplace-td-1,2026-12-19,uncommitted,global_place (stopped),,,,0.634,,,
+gse-synth-2,2026-12-19,uncommitted,synth,,,,,,23400,124181
+gse-gplace-1,2026-12-19,uncommitted,global_place,-1579,-2737308,-11.4,0.099,,25324,130292
+gse-place-1,2026-12-20,uncommitted,place (stopped in setup repair),-505,-267866,,,,,
+gse-place-2,2026-12-20,uncommitted,place (setup repair only),-84.3,-7657,,,,,
+gse-gplace-2,2026-12-20,uncommitted,global_place,-1225,-1155062,-11.4,0.10,,25303,129472
+gse-place-3,2026-12-20,uncommitted,place,2.97,0,9.06,,,28797,161131
+gse-place-4,2026-12-20,uncommitted,place,2.97,0,9.06,,,28802,161182
