@@ -5,7 +5,7 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST MODE
-# Scan shift holds scan_mode and scan_en high, as the chain flush simulation does while it shifts.
+# Scan shift holds scan_mode and scan_en high.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

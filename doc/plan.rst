@@ -308,7 +308,9 @@ and the raw reset inputs into their synchronizers. Every exception carries its r
 Floorplan
 ---------
 
-The die is a rectangle 1.6:1 wide at 52% starting utilization, standard cells and macros over the core.
+The die is a rectangle 1.6:1 wide at 52% starting utilization, standard cells and macros over the core. The table
+below is the estimate made before synthesis. The first synthesis gave 25,036 flops and 123,366 cells, so the core is
+280.4 by 175.0 um (die 289.0 by 183.6 um) at 51.5%, and the sizes below scale with it.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +351,15 @@ cell estimate, and the core is then derived again the same way.
    bottom:   mc_wr (576 out)            mc_req, mc_rank_avail          mc_rd (576 in)
 
 Every macro has its pins on its west edge, so its orientation sets the side it serves. Halos are 10 um, for pin
-escape and the hold buffers that the macro inputs need. The kit's tap insertion puts a tap at both ends of every
-row, so rows beside macros need no minimum length.
+escape and the hold buffers that the macro inputs need. They are soft placement blockages, and rows stop 1.08 um
+from each macro, so repair buffers can still land in a halo. Taps are inserted after the macros are placed, so that
+rows are cut around them, and the kit's tap insertion puts a tap at both ends of every row, so rows beside macros
+need no minimum length.
+
+Placement goes by wire length. The placer's timing-driven mode stayed in its first timing iteration for over 15
+minutes on the full netlist, so timing is repaired after the electrical repair instead. The flow holds ``scan_en``
+and ``scan_mode`` low while it repairs setup, as sign-off does in the functional mode, and frees them for hold
+repair, so that shift paths are repaired too.
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +455,12 @@ Power
    * - M1, M2
      - standard cell rails
    * - M5
-     - straps over the macros, which have their supply pins on M4
+     - straps over the macros, which have their supply pins on M4, and straps across the core at 10.8 um pitch
    * - M8, M9
      - mesh over the whole block, with the feed points on M9
+
+The M5 straps across the core carry the rails up to the mesh. Via stacks from the M2 rails straight to M9 would
+short the M8 strap of the other net above them, so the grid generator rejects them.
 
 Static IR drop must stay within 3% per rail at the workload's power, with 2.5 mW added for each SRAM macro. At the
 typical corner's 0.70 V this is 21 mV on VDD and 21 mV on VSS. The nine macros add 22.5 mW, about 32 mA. The cell

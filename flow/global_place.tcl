@@ -7,8 +7,8 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-# This stage ends the CI flow and places by wire length alone. Timing-driven placement follows in the place stage,
-# once the electrical repair has buffered the high-fanout nets.
+# Placement goes by wire length. The placer's timing-driven mode stayed in its first timing iteration for over
+# 15 minutes on the full netlist, so timing is repaired in the place stage instead.
 set start [clock seconds]
 global_placement -density $place_density
 puts "global placement took [expr {[clock seconds] - $start}] s"
@@ -48,8 +48,12 @@ foreach inst [$block getInsts] {
 if {[lsort [dict keys $domains]] ne {apb_clk core_clk}} { error "registers on clocks [dict keys $domains]" }
 
 # Chains of one domain cut its registers into bands by height. Each chain runs east along the lower half of its
-# band and back west along the upper half, so both its ends lie near the scan ports on the left edge.
-set core_chains [lsearch -all -inline -not -exact [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} 0 [expr {$scan_chains - 1}]] $apb_chain]
+# band and back west along the upper half, so both its ends lie near the scan ports on the left edge. The last flop
+# that is no synchronizer's first stage moves to the end.
+set core_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain != $apb_chain} { lappend core_chains $chain }
+}
 set plan [list apb_clk [list $apb_chain] core_clk $core_chains]
 set out [open $reports/scan_chains.txt w]
 foreach {domain chains} $plan {
@@ -64,9 +68,8 @@ foreach {domain chains} $plan {
         set order [concat [lsort -real -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
                           [lsort -real -decreasing -index 2 [lrange $band $half end]]]
         set order [lmap entry $order {lindex $entry 0}]
-        if {[first_stage [lindex $order end] $domain]} {
-            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-        }
+        for {set last [expr {[llength $order] - 1}]} {[first_stage [lindex $order $last] $domain]} {incr last -1} {}
+        set order [concat [lreplace $order $last $last] [lindex $order $last]]
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach flop $order {
             set input [$flop findITerm SI]

@@ -23,7 +23,7 @@ repair_timing -setup -skip_buffer_removal -repair_tns 100
 unset_case_analysis [get_ports $test_ports]
 repair_timing -hold -hold_margin $hold_margin
 
-# The moves of timing repair leave some slews over the limit, mostly at output ports.
+# Timing repair leaves a few slews over the limit.
 repair_design
 detailed_placement
 optimize_mirroring

@@ -8,3 +8,4 @@ gse-place-2,2026-12-20,uncommitted,place (setup repair only),-84.3,-7657,,,,,
 gse-gplace-2,2026-12-20,uncommitted,global_place,-1225,-1155062,-11.4,0.10,,25303,129472
 gse-place-3,2026-12-20,uncommitted,place,2.97,0,9.06,,,28797,161131
 gse-place-4,2026-12-20,uncommitted,place,2.97,0,9.06,,,28802,161182
+gse-place-5,2026-12-20,uncommitted,place,2.76,0,9.06,,,28873,160893
