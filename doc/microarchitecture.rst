@@ -56,8 +56,8 @@ Instances
    * - instance
      - module
      - macros inside
-   * - ``u_core_reset``, ``u_apb_reset``
-     - ``gse_reset_sync``
+   * - ``u_core_reset``, ``u_apb_reset``, ``u_apb_core_reset``
+     - ``gse_reset_sync`` (the last is ``apb_rst_n`` synchronized into ``core_clk``)
      -
    * - ``u_host_if``
      - ``host_if``
@@ -283,9 +283,16 @@ read_path and assembly
 ~~~~~~~~~~~~~~~~~~~~~~
 
 read_path owns ``mc_rd_ready`` and the ``mc_rd`` port registers, decodes the eight codewords, and keeps the
-outstanding flag of every read tag (set by ``rq_granted`` with ``rq_write`` low, cleared on return). A beat with
-a tag that is not outstanding is dropped and counted. Gather bursts read their metadata and write their words into
-the assembly banks, at most four per cycle (one per bank). Index and read-merge-rewrite bursts go to their units.
+outstanding flag of every read tag that can be granted (224 of them: 128 gather, 32 index, 64 merge; set by
+``rq_granted`` with ``rq_write`` low, cleared on return). A beat with a tag that is not outstanding is dropped and
+counted. Gather bursts read their metadata and write their words into the assembly banks, at most four per cycle
+(one per bank), and a burst waiting for its bank writes reads its metadata again each cycle instead of keeping a
+copy. Index bursts leave at least one cycle apart, because index_fetch writes each as two ring rows.
+Read-merge-rewrite bursts go to wcb. Inside the unit pair, read_path drives ``bank_wen[4]``, ``bank_waddr[4][6:0]``
+and ``bank_wdata[4][63:0]`` (one write per bank) and, in a burst's first write cycle, ``arrive_valid[8]``,
+``arrive_addr[8][6:0]`` and ``arrive_error[8]`` for all its words. assembly keeps a valid-word mask per slot and
+counts a line complete when the mask holds ``li_count`` words. Its ``li_ready`` is always high, because addr_gen
+keeps at most 64 lines open.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +324,11 @@ wcb holds 64 fully associative lines (``u_data_lo``, ``u_data_hi``), word enable
 the merge register. A completed line goes straight to write_path. A partial line is read from DRAM (source 1),
 merged, and then written. At ``s_last`` every line is flushed. write_path encodes (poisoning flagged words),
 stages four lines, requests their writes (source 0) and sends the data on ``mc_wr`` in grant order. It owns the
-``mc_wr`` port registers.
+``mc_wr`` port registers. Between the two, wcb sends lines and end-of-descriptor markers (``wl_valid``, ``wl_end``,
+``wl_error``, ``wl_line``, ``wl_slot``, ``wl_release``, ``wl_data``, ``wl_poison``) against four credits
+(``wl_credit``), write_path returns ``slot_free`` and ``slot_free_id`` when the write of a locked line is granted,
+and ``victim_line``/``victim_pending`` keep a merge read from overtaking an ungranted write of the same burst. The
+victim of an eviction is picked in one cycle and its line taken in the next.
 
 .. list-table::
    :header-rows: 1
@@ -346,5 +357,10 @@ apb_regs
 ~~~~~~~~
 
 APB side in ``apb_clk``, registers and counters in ``core_clk``, request and acknowledge handshake with held data
-between them. Inputs ``busy`` (OR of the units' busy flags), ``queued``, ``ecc_corrected``,
-``ecc_uncorrectable``, ``rd_dropped``, ``cpl_taken``; output ``halt``.
+between them. Inputs ``busy`` (OR of the busy flags of desc_queue and coalescer), ``queued``, ``ecc_corrected``,
+``ecc_uncorrectable``, ``rd_dropped``, ``cpl_taken``, all registered before use; output ``halt``. Besides the core
+reset it takes ``apb_core_rst_n`` (``apb_rst_n`` synchronized into ``core_clk``), which alone resets the core side
+of the handshake, and the APB domain's own ``apb_rst_n`` and ``apb_port_rst_n``.
+
+addr_gen also holds one waiting descriptor: it takes the next contiguous or strided descriptor while one runs, and an
+indexed one only when idle, together with the ``ixs`` start. ``exec_valid`` drops as soon as ``halt`` rises.
