@@ -45,7 +45,10 @@ synthesis through placement, with the early sign-off on the placed database.
 
 Open:
 
-- The design is not signed off. The clock tree, routing, GDS and the whole `signoff run` are the next stage.
+- The design is not signed off. The clock tree, routing, GDS and the whole `signoff run` are the next stage, with
+  the project's own scripts for scan shift, clock insertion and skew, clock layers and the four-state reset
+  simulation. Icarus 13 does not read the RTL as written (packed array parameters, concurrent assertions), so the
+  four-state simulation will run on the synthesized netlist.
 - The cell count is far above the estimate (124,181 synthesized cells at LANES 2, 145,310 at LANES 4; see
   runs/trial_synthesis.rst). LANES is set to 2, the nearest, so the gather element, dense line and merge rates are
   half of the goals in the locked limits, which assume LANES 4. The three goals are listed in `signoff/pending`.
