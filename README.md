@@ -61,7 +61,7 @@ Open:
   only power. No port shows them, so no bench check was added.
 - The rank selector ranks row hits as they stand at the start of each cycle, so a grant's row-hit update counts
   from the next pick. A transposed gather (one word position over eight lines) needs up to four requests per burst.
-- CI takes about 25 minutes (function checks 8, the flow with its checks about 17), over the 20 aimed at, because
+- CI takes about 27 minutes (function checks 8, the flow with its checks about 19), over the 20 aimed at, because
   the netlist is 2.5 times the planned size.
 - SRAM timing rests on the kit's typical-only views with a 10% derate, so every figure that involves a macro is an
   estimate.
