@@ -319,9 +319,11 @@ and the raw reset inputs into their synchronizers. Every exception carries its r
 Floorplan
 ---------
 
-The die is a rectangle 1.6:1 wide at 52% starting utilization, standard cells and macros over the core. The table
-below is the estimate made before synthesis. The first synthesis gave 25,036 flops and 123,366 cells, so the core is
-280.4 by 175.0 um (die 289.0 by 183.6 um) at 51.5%, and the sizes below scale with it.
+The die is a rectangle 1.6:1 wide, standard cells and macros over the core. The table below is the estimate made
+before synthesis, at the 52% starting utilization first planned. The first synthesis gave 25,036 flops and 123,366
+cells, so the core was 280.4 by 175.0 um (die 289.0 by 183.6 um) at 51.5%. That core carried 60.7% after the clock
+tree, and its global route did not converge (run gse-groute-1), so the starting utilization is now 40%, for a core
+about 14% wider and higher.
 
 .. list-table::
    :header-rows: 1

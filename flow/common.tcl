@@ -35,3 +35,12 @@ proc report_to {name body} {
     close $out
     puts $text
 }
+
+# The router's layers: signals on M2 to M7 with M1 for cell pins, clock nets above the leaves on M6 and M7. M2
+# carries the cells' pin access and the rails' neighbourhood, so it keeps the most capacity back.
+proc routing_layers {} {
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4-M7 0.15
+}

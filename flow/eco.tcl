@@ -6,7 +6,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
-set_routing_layers -signal M2-M7 -clock M6-M7
+routing_layers
 set block [ord::get_db_block]
 set test_ports {scan_en scan_mode}
 

@@ -7,10 +7,12 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-# Placement goes by wire length. The placer's timing-driven mode stayed in its first timing iteration for over
+# Placement goes by wire length and by the router's congestion estimate, since a core placed by wire length alone
+# did not route (run gse-groute-1). The placer's timing-driven mode stayed in its first timing iteration for over
 # 15 minutes on the full netlist, so timing is repaired in the place stage instead.
+routing_layers
 set start [clock seconds]
-global_placement -density $place_density
+global_placement -density $place_density -routability_driven
 puts "global placement took [expr {[clock seconds] - $start}] s"
 
 # SCAN CHAINS

@@ -7,17 +7,21 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set test_ports {scan_en scan_mode}
+# Pin access took 35 minutes on four threads (run gse-groute-1); this stage runs on eight.
+set_thread_count 8
 
 # LAYERS
-# Clock nets above the leaves run on M6 and M7 only, leaf nets and signals on M2 to M7.
-set_routing_layers -signal M2-M7 -clock M6-M7
-set route_adjustment 0.25
-set_global_routing_layer_adjustment M2-M7 $route_adjustment
+routing_layers
 
 # GLOBAL ROUTE
+# The router fails when overflow remains after its passes. The database is then kept with the route, so that the
+# congestion report and map can be read, and the stage fails.
 set start [clock seconds]
 pin_access
-global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 100
+if {[catch {global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 50 -verbose} message]} {
+    write_db $build/groute_congested.odb
+    error "global route left overflow ($message): see $reports/groute_congestion.rpt"
+}
 puts "global route took [expr {[clock seconds] - $start}] s"
 
 # REPAIR ON ROUTED WIRES

@@ -31,7 +31,9 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFF
 set slvt_share_max 0.25
 
 # FLOORPLAN
-set utilization 0.52
+# The core holds the scan netlist at 40%. At 52% it carried 60.7% after the clock tree and global route did not
+# converge (run gse-groute-1).
+set utilization 0.40
 set aspect 1.6                            ;# width over height
 set core_margin 4.32                      ;# die edge to core, a multiple of the 2.16 um track and row period
 set flop_master SDFHx1_ASAP7_75t_L        ;# flops are sized as the scan flops they become
@@ -68,7 +70,7 @@ set apb_chain 11                          ;# the apb_clk registers, scan_in and 
 set async_inputs {core_rst_n apb_rst_n}   ;# ports that only synchronizers sample
 
 # PLACEMENT
-set place_density 0.64
+set place_density 0.50                    ;# a little above the utilization, so the cells spread over the core
 set hold_margin 10                        ;# ps, against the ideal clock before the tree
 set signal_layers {M2 M7}                 ;# the router's range, with M1 for cell pins only
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFHx2_* SDFHx3_* SDFHx4_* SDFL* DFFL* ICG* DHL* DLL* DFFASRHQN*}

@@ -29,7 +29,7 @@ set cells [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
 
 # FLOW SETTINGS
 set problems {}
-if {$utilization != 0.52} { lappend problems "starting utilization $utilization, planned 0.52" }
+if {$utilization != 0.40} { lappend problems "starting utilization $utilization, planned 0.40" }
 if {$aspect != 1.6} { lappend problems "aspect $aspect, planned 1.6" }
 if {$signal_layers ne {M2 M7}} { lappend problems "signal layers $signal_layers, planned M2 to M7" }
 set grade [read [open constraints/grade.tcl]]
