@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/parasitics.tcl
 read_db $build/droute.odb
 load_corners
 set ::clock_tree_built 1
@@ -11,11 +12,7 @@ set block [ord::get_db_block]
 set test_ports {scan_en scan_mode}
 
 # ROUTED PARASITICS
-# The kit has one set of extraction rules, so both corners read the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner {SS FF} { read_spef -corner $corner $build/eco.spef }
+extracted_parasitics $build/droute.odb $build/droute.spef
 
 proc report_slack {title} {
     puts "$title"
@@ -64,8 +61,6 @@ if {[dict size $changed]} {
 global_connect
 
 # TIMING AFTER
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner {SS FF} { read_spef -corner $corner $build/eco.spef }
-report_to eco_after.txt { report_slack "AFTER THE ECO" }
 write_db $build/eco.odb
+extracted_parasitics $build/eco.odb $build/eco.spef
+report_to eco_after.txt { report_slack "AFTER THE ECO" }

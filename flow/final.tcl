@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/parasitics.tcl
 read_db $build/eco.odb
 load_corners
 set ::clock_tree_built 1
@@ -20,11 +21,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # EXTRACTED TIMING
-# The kit has one set of extraction rules, so both corners read the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {SS FF} { read_spef -corner $corner $build/final.spef }
+extracted_parasitics $build/final.odb $build/final.spef
 set test_ports {scan_en scan_mode}
 report_to final_timing.txt {
     puts "CONSTRAINTS"

@@ -18,10 +18,23 @@ layout.read(definition, options)
 top = layout.cell(top_name)
 
 # CELL LAYOUTS
-# The DEF brings each cell as its LEF abstract. Those are cleared and the kit's layouts read in their place.
+# The DEF brings each cell as its LEF abstract. The cells that the kit's streams hold are cleared and read from
+# them, and the macros, which have no layout in the kit, are cleared to black boxes. Every other cell, the vias of
+# the route and the grid among them, keeps what the DEF drew.
+black_box = re.compile(black_boxes)
+kit_cells = set()
+for name in cell_streams.split():
+    kit = db.Layout()
+    kit.read(name)
+    kit_cells.update(cell.name for cell in kit.each_cell())
+cleared = 0
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.name in kit_cells or black_box.fullmatch(cell.name):
         cell.clear()
+        cleared += 1
+print(f"{cleared} cells cleared for the kit's layouts or as black boxes")
 for name in cell_streams.split():
     layout.read(name)
 
@@ -32,7 +45,6 @@ output_top.copy_tree(top)
 
 # The SRAM macros have no layout in the kit and stay empty, as black boxes. Any other empty cell is an error.
 errors = 0
-black_box = re.compile(black_boxes)
 for cell in output.each_cell():
     if cell.is_empty() and cell.cell_index() != output_top.cell_index():
         if black_box.fullmatch(cell.name):
