@@ -5,10 +5,20 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M6
 set_dont_use $dont_use
 set test_ports {scan_en scan_mode}
 # Pin access took 35 minutes on four threads (run gse-groute-1); this stage runs on eight.
 set_thread_count 8
+
+# HOLD REPAIR BEFORE ROUTING
+# Repair on global-route parasitics reroutes every new net at once, and repair_design alone ran for over 20 minutes
+# there (run gse-groute-2). Hold is therefore repaired here on placement parasitics, with the test ports free so
+# that the shift paths are repaired too. Slew, load and hold on the routed wires are left to the ECO stage.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
 
 # LAYERS
 routing_layers
@@ -23,21 +33,6 @@ if {[catch {global_route -congestion_report_file $reports/groute_congestion.rpt 
     error "global route left overflow ($message): see $reports/groute_congestion.rpt"
 }
 puts "global route took [expr {[clock seconds] - $start}] s"
-
-# REPAIR ON ROUTED WIRES
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
-
-# Setup is left to a later pass, as in the balance stage.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
-global_connect
 
 # CHECKS
 check_placement -verbose
