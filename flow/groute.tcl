@@ -15,8 +15,11 @@ set_thread_count 8
 # Repair on global-route parasitics reroutes every new net at once, and repair_design alone ran for over 20 minutes
 # there (run gse-groute-2). Hold is therefore repaired here on placement parasitics, with the test ports free so
 # that the shift paths are repaired too. Slew, load and hold on the routed wires are left to the ECO stage.
+# With setup still failing, the repair timed the whole design again after every buffer and made no progress on
+# 17,451 endpoints in 20 minutes (run gse-groute-3), so it may now cost setup slack. The setup report below and the
+# sign-off show what it cost.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 global_connect
 
