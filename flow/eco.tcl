@@ -34,9 +34,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 # Setup repair stalled on the gate copies' enable nets in the balance stage, so this pass repairs slew, load and
-# hold only.
+# hold only. Hold repair may cost setup slack, as before routing.
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 
 set changed {}
