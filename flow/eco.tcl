@@ -35,8 +35,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # Setup repair stalled on the gate copies' enable nets in the balance stage, so this pass repairs slew, load and
 # hold only. Hold repair may cost setup slack, as before routing.
+# Each hold buffer costs about a second of timing here, so the repair stops at 1% more cells (about 1,900), and
+# what it leaves stands in the report below.
 repair_design
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 1} message]} {
+    if {![string match *RSZ-0060* $message]} { error $message }
+    puts "eco: hold repair stopped at its buffer limit"
+}
 detailed_placement
 
 set changed {}

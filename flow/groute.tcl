@@ -13,15 +13,71 @@ set_thread_count 8
 
 # HOLD REPAIR BEFORE ROUTING
 # Repair on global-route parasitics reroutes every new net at once, and repair_design alone ran for over 20 minutes
-# there (run gse-groute-2). Hold is therefore repaired here on placement parasitics, with the test ports free so
-# that the shift paths are repaired too. Slew, load and hold on the routed wires are left to the ECO stage.
-# With setup still failing, the repair timed the whole design again after every buffer and made no progress on
-# 17,451 endpoints in 20 minutes (run gse-groute-3), so it may now cost setup slack. The setup report below and the
-# sign-off show what it cost.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# there (run gse-groute-2). repair_timing -hold times the whole design twice for every buffer, about a second each,
+# and 17,451 endpoints failed hold here (13,751 of them scan inputs), so it made no visible progress in 20 minutes
+# (runs gse-groute-3 and 4). Hold is therefore fixed here in batches on placement parasitics: each failing endpoint
+# gets a chain of delay cells in front of it, sized from its own slack at the worst corner. Functional endpoints
+# get one only where their setup slack can carry it, and the rest are left to the ECO stage.
+set hold_delay_cells {HB4xp67_ASAP7_75t_L 25.0 HB3xp67_ASAP7_75t_L 19.0 HB2xp67_ASAP7_75t_L 13.5 HB1xp67_ASAP7_75t_L 8.5}
+set hold_setup_reserve 3.0                ;# setup slack needed per ps of added hold delay on a functional endpoint
+set hold_rounds 3
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hold_delays 0
+proc hold_chain {iterm need} {
+    set cells {}
+    foreach {master delay} $::hold_delay_cells {
+        while {$need >= $delay} {
+            lappend cells $master
+            set need [expr {$need - $delay}]
+        }
+    }
+    if {$need > 0} { lappend cells [lindex $::hold_delay_cells end-1] }
+    lassign [[$iterm getInst] getLocation] x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    foreach master $cells {
+        set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] hold_delay_[incr ::hold_delays]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $::block hold_delay_${::hold_delays}_output]
+        [$inst findITerm Y] connect $net
+    }
+    $iterm connect $net
+    return [llength $cells]
+}
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+    estimate_parasitics -placement
+    set fixed 0
+    set skipped 0
+    set added 0
+    # Slacks are read before any change, since an edit invalidates the paths and retimes the design. A setup query
+    # also invalidates the hold paths, so it comes after them.
+    set failing {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        lappend failing [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set failing [lmap entry $failing { list {*}$entry [get_property [lindex $entry 0] slack_max] }]
+    foreach entry $failing {
+        lassign $entry pin slack setup
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set need [expr {$hold_margin - $slack}]
+        if {[[$iterm getMTerm] getName] ni {SI SE} && $setup ne "INF" && $setup < $hold_setup_reserve * $need} {
+            incr skipped
+            continue
+        }
+        incr added [hold_chain $iterm $need]
+        incr fixed
+    }
+    puts "hold round $round: $fixed endpoints delayed with $added cells, $skipped left for lack of setup slack"
+    if {!$fixed} break
+}
 detailed_placement
 global_connect
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
 
 # LAYERS
 routing_layers
