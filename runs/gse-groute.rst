@@ -33,3 +33,33 @@ What the next pass changes, each for a cause seen here:
   and the router is given per-layer adjustments rather than a flat 25%.
 
 The stage log is build/gse/logs/groute.log and the probe's build/grt-probe/probe.log; neither is committed.
+
+Second pass
+-----------
+
+The second pass starts the core at 40% (321.8 by 200.9 um), places for routability, and gives the router
+per-layer adjustments (0.50 on M2, 0.30 on M3, 0.15 on M4 to M7). The placed design (gse-place-6) has 172,372
+instances at 47%, and the balanced tree (gse-balance-4) 181,159 at 49%.
+
+- A probe on gse-place-6, without the tree, needed 21 of its extra passes and reached no overflow in 25.7 minutes
+  (gse-grt-probe-2). M2 was the fullest layer at 57%, and M5 to M7 stayed under 30%.
+- gse-groute-2 routed the tree's database with no overflow after 22 extra passes, in 47 minutes on eight threads,
+  pin access included. Its usage was 59% on M2, 53% on M3 and M4, 29% on M5 and M6 and 12% on M7. It was then
+  stopped after over 20 minutes in repair_design on global-route parasitics, where each new buffer had the router
+  update its dirty nets and recount the overflow of the whole grid (a stack sample showed
+  FastRouteCore::check2DEdgesUsage under RepairDesign::makeRepeater).
+- gse-groute-3 and gse-groute-4 moved hold repair ahead of the route, on placement parasitics. 17,451 endpoints
+  failed hold by up to 123.5 ps at FF, 13,751 of them scan inputs. repair_timing -hold times the whole design for
+  setup before and after each buffer, also with -allow_setup_violations, so a probe placed 544 buffers in about
+  nine minutes and took TNS only from -154 to -148 ns. Both runs were stopped.
+- The stage now delays each failing endpoint by a chain of HB delay cells, sized from its own hold slack at the
+  worst corner, in up to three rounds of one timing update each. A functional endpoint gets a chain only if its
+  setup slack is at least three times the added delay. On a copy of gse-balance-4 this took about five minutes and
+  added 30,468 cells in three rounds (17,374, 202 and 14 endpoints). Hold went from -123.5 to -57.0 ps, and the 77
+  endpoints left without slack for a chain are port inputs whose setup fails too (mc_rank_avail, mc_rd_valid,
+  mc_req_grant, host_cpl_ready). The platform bars the HB cells from its resizer's choice; they are placed by name
+  here, as the delay cells they are.
+
+The hold misses come from the spread of the clock, which the setup record of this pass traces to the balance stage
+(runs/gse-setup-after-tree.rst). Fixing that spread is the real cure, and it would take most of the delay cells
+away.

@@ -20,3 +20,12 @@ gse-balance-2,2026-12-20,uncommitted,balance (stopped in hold repair),,,-75.1,,,
 gse-cts-7,2026-12-20,b9210c4,cts,,,,,,,
 gse-balance-3,2026-12-20,b9210c4,balance,-92.8,-7373,-77.7,,,29764,166642
 gse-groute-1,2026-12-20,b9210c4,groute (not finished at landing),,,,,,,
+gse-synth-3,2026-12-20,8b24c19,synth,,,,,,23300,123198
+gse-gplace-3,2026-12-20,8b24c19,global_place,-1625,-2379310,-11.4,,,,
+gse-place-6,2026-12-20,8b24c19,place,-38.1,-201,9.05,,,30186,172372
+gse-grt-probe-2,2026-12-20,8b24c19,global route probe on gse-place-6 (no tree),,,,0,,,
+gse-cts-8,2026-12-20,8b24c19,cts,,,,,,,
+gse-balance-4,2026-12-20,8b24c19,balance,-280.7,-54136,-123.5,,,31427,181159
+gse-groute-2,2026-12-20,8b24c19,groute (stopped in repair_design after routing),,,,0,,,
+gse-groute-3,2026-12-20,0022f62,groute (stopped in hold repair),,,-123.5,,,,
+gse-groute-4,2026-12-20,f564ddd,groute (stopped in hold repair),,,-123.5,,,,

@@ -6,20 +6,20 @@ DRAM row and 64-byte burst, issues column requests to a DDR5 controller, packs g
 lines and merges scattered words in a write-combine buffer. Every word in DRAM carries a SEC-DED (72,64) code. The
 block is one flat level, `gse`, on ASAP7 for the long-life grade at 800 MHz, with nine kit SRAM macros.
 
-![Layout after the clock tree](doc/figures/gse_after_tree.png)
+![Placed layout](doc/figures/gse_placed.png)
 
-*Layout after the clock tree and its balancing, run gse-balance-3, drawn by flow/picture.py: the write-combine
-macros on the left facing east, the index buffer in the centre, and the metadata and assembly register files in two
-facing columns on the right. The placed design of run gse-place-5 is in doc/figures/gse_placed.png. No routed
-picture exists yet.*
+*Placed layout of the second pass, run gse-place-6, drawn by flow/picture.py: the write-combine macros on the left
+facing east, the index buffer in the centre, and the metadata and assembly register files in two facing columns on
+the right. The first pass's layout after its tree (run gse-balance-3, 52% core) is in
+doc/figures/gse_after_tree.png. No routed picture exists yet.*
 
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of commit
-b8e290a, the RTL freeze, which later commits leave unchanged (run rtl-freeze in runs/). The layout figures come from the first full pass (runs gse-cts-7 and
-gse-balance-3, records in runs/), made with the flow scripts of commit b9210c4 on the RTL before the APB error flag
-fix of the freeze, which changes one register's reset. The layout has not yet been rebuilt from the frozen RTL.
-Items marked open are listed in `signoff/pending` or below.
+b8e290a, the RTL freeze, which later commits leave unchanged (run rtl-freeze in runs/). Layout figures come from
+the second pass on the frozen RTL, at 40% starting utilization: synthesis to the balanced tree with the flow of
+commit 8b24c19 (runs gse-place-6 and gse-balance-4), and global route with that of commit 616b15a. Items marked
+open are listed in `signoff/pending` or below.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
@@ -31,17 +31,17 @@ Items marked open are listed in `signoff/pending` or below.
 | column requests per kcycle | 1000 | 1000 | met | rtl-freeze, b8e290a |
 | write-combine merges per kcycle | 500 | 250 (LANES 2) | open | rtl-freeze, b8e290a |
 | read to dense line | at most 10 cycles | 10 cycles (reversed returns included) | met | rtl-freeze, b8e290a |
-| placed cells (taps aside) | about 50,000 (estimate) | 160,792 after the tree | missed | gse-balance-3, b9210c4 |
-| clock insertion at SS, aged | at most 350 ps | 411 ps (placement estimate) | missed | gse-balance-3, b9210c4 |
-| clock skew at SS, aged | at most 80 ps | 48 ps (placement estimate) | met at this stage | gse-balance-3, b9210c4 |
-| setup at SS with aging, after the tree | at least -62 ps | -92.8 ps (TNS -7.4 ns) | missed | gse-balance-3, b9210c4 |
-| hold at SS and FF, after the tree | 0 ps | -77.7 ps before hold repair | open | gse-balance-3, b9210c4 |
-| SLVT share | at most 25% of cells | 16.05% | met | gse-balance-3, b9210c4 |
-| utilization after the tree | | 60.7% | | gse-balance-3, b9210c4 |
-| scan shift, 12 chains | every chain flushes | 12 of 12 (25,036 flops) | met | gse-balance-3 netlist, b9210c4 |
-| four-state reset, control outputs | none unknown | apb_pslverr unknown | fixed in the frozen RTL, not yet rerun | gse-balance-3 netlist |
+| placed cells (taps aside) | about 50,000 (estimate) | 174,070 after the tree | missed | gse-balance-4, 8b24c19 |
+| clock insertion at SS, aged | at most 350 ps | 537.4 ps after balancing (placement estimate) | missed | gse-balance-4, 8b24c19 |
+| clock skew at SS, aged | at most 80 ps | 130.9 ps after balancing (placement estimate) | missed | gse-balance-4, 8b24c19 |
+| setup at SS with aging, after the tree | at least -62 ps | -280.7 ps (TNS -54.1 ns), no setup repair | missed | gse-balance-4, 8b24c19 |
+| hold at SS and FF, after the tree | 0 ps | -123.5 ps before hold repair | open | gse-balance-4, 8b24c19 |
+| SLVT share | at most 25% of cells | 19.04% | met | gse-balance-4, 8b24c19 |
+| utilization after the tree | | 48.6% | | gse-balance-4, 8b24c19 |
+| global route overflow | none before detailed route | none after 22 extra passes | met | gse-groute-2, 8b24c19 |
+| scan shift, 12 chains | every chain flushes | not rerun on the second pass | open | |
+| four-state reset, control outputs | none unknown | not rerun on the second pass | open | |
 | clock layers above the leaves | M6 and M7 only | not routed yet | open | |
-| global route overflow | none before detailed route | not finished | open | gse-groute-1, b9210c4 |
 | routing, GDS, DRC, LVS, IR drop, power, full sign-off | SIGNOFF PASS | not reached | open | |
 
 ## Status
@@ -51,34 +51,35 @@ report, a review finding or a failing test.
 
 Closed: the specification and plan (doc/), the two protocol models, the full RTL at LANES 2 with the review cases
 R1 to R21 tested, the self-checking bench with mutants and coverage (both in CI), the constraints by mode with the
-grade script, and the flow from synthesis through the clock tree, with the project's scan shift, reset, clock,
+grade script, and the flow from synthesis through global route, with the project's scan shift, reset, clock,
 layer and cell-share checks and their self-tests.
 
 Open:
 
-- The design is not signed off, and `make signoff` has not yet reached GDS. The first full pass reached the tree
-  and its balancing. Global route (gse-groute-1) spent 35 minutes in pin access and then over an hour and a half
-  in its overflow passes without finishing, and a probe without the clock layer limit also overflowed
-  (runs/gse-groute.rst). Detailed route, the ECO stage, fill, GDS and the whole `signoff run` have not run. The
-  stages are written and in `make signoff`, and the GDS and routed-picture steps are untested.
-- The layout was built from the RTL before the freeze. The freeze clears `apb_pslverr` in the APB reset, which
-  the four-state reset simulation of the placed netlist called for. The next pass rebuilds from synthesis.
-- Clock insertion is 411 ps against the 350 ps cap on placement estimates (runs/gse-cts.rst). The trunk and
-  H-tree take about 190 ps and the four levels below each tap with the gate about 180 ps. Splitting each clock
-  gate into copies at the leaf level took the latest register from 521 ps to 378 ps before balancing.
-- Setup after the tree misses by 92.8 ps, on the enables of the split clock gates and on mc_req_grant into the
-  row-hit registers. Setup repair stalled on the split gates' enable nets in two runs, so this pass has none after
-  the tree (runs/gse-balance.rst). The enables need a structural fix.
-- Hold after the tree is -77.7 ps at FF over 16,128 endpoints. The balancing at SS leaves a wider spread at FF, so
-  registers on port paths also miss the sign-off's 5% window around the mean at FF.
-- Instances and their output nets of the first tree share names, which Verilog forbids. The flow now names the
-  nets apart. The netlist checks of this pass ran on a copy with the nets renamed.
-- The cell count is far above the estimate (124,181 synthesized cells at LANES 2, 145,310 at LANES 4; see
+- The design is not signed off, and `make signoff` has not yet reached GDS. The second pass is in detailed routing.
+  Detailed route, the ECO stage, fill, GDS and the whole `signoff run` have not finished on it.
+- The first pass's core (52%) did not route. The second starts at 40% and places for routability, and its global
+  route reached no overflow (runs/gse-groute.rst). Repair after global route took over 20 minutes in
+  repair_design alone, so hold is now fixed before the route and the routed wires are repaired in the ECO stage.
+- Hold before the route failed at 17,451 endpoints by up to 123.5 ps at FF, and repair_timing -hold took about a
+  second a buffer. The groute stage therefore delays each failing endpoint by a chain of delay cells sized from its
+  own slack, which added about 30,000 cells. Endpoints whose setup fails too are left, among them the
+  mc_rank_avail, mc_rd_valid, mc_req_grant and host_cpl_ready inputs.
+- The clock spread is too wide. The balance stage puts a delay chain on a tree buffer that drives registers beside
+  leaf buffers, and the leaf groups below get chains of their own, so their registers arrive up to 537 ps against
+  a 420 ps target. This is the main cause of the setup misses of the enables and of the hold misses
+  (runs/gse-setup-after-tree.rst). The fix and a bounded setup repair are measured there but are not in this pass.
+- Clock insertion misses the 350 ps cap. Ten tree variants on the 40% core reached 395 ps for the latest group at
+  best, against 420 ps for the tree of this pass (runs/gse-clock-attempts.rst). The trunk's wider wire rule is not
+  applied, since its create_ndr line is malformed and asks for a width that the kit's M6 and M7 do not allow.
+- Setup after the tree misses by 280.7 ps with no setup repair in this pass. A repair bounded by an iteration
+  limit took 13 minutes and reached -132 ps, and with the clock fix -87.5 ps.
+- The cell count is far above the estimate (123,198 synthesized cells at LANES 2, 145,310 at LANES 4; see
   runs/trial_synthesis.rst). LANES is set to 2, the nearest, so the gather element, dense line and merge rates are
   half of the goals in the locked limits, which assume LANES 4. The three goals are listed in `signoff/pending`.
 - Flat timing across a hierarchy does not apply: the block is flat.
-- Placement goes by wire length, because the timing-driven placer did not finish its first timing iteration on this
-  netlist.
+- Placement goes by wire length and congestion, because the timing-driven placer did not finish its first timing
+  iteration on this netlist.
 - Three mutants survive (27 of 30 are caught, above the bar of 26): the merge's lane-hit flag and the recent-bank
   eviction change only the order of requests, which the specification leaves free, and one clock-gate enable changes
   only power. No port shows them, so no bench check was added.
