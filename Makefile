@@ -27,10 +27,11 @@ signoff-function:
 # The whole flow to GDS, the sign-off run, and the project's own checks of the final layout. Every check runs, and
 # the target fails at the end if any of them failed.
 PROJECT_CHECKS := scan-shift reset-sim clock-report clock-layers cell-share
+SIGNOFF_FLAGS ?=                          # --record after a change that moves the main figures
 
 signoff: $(GSE_BUILD)/final.odb
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

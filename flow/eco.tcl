@@ -35,10 +35,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # Setup repair stalled on the gate copies' enable nets in the balance stage, so this pass repairs slew, load and
 # hold only. Hold repair may cost setup slack, as before routing.
-# Each hold buffer costs about a second of timing here, so the repair stops at 1% more cells (about 1,900), and
+# Each hold buffer costs about a second of timing here, so the repair stops at 0.3% more cells (about 600), and
 # what it leaves stands in the report below.
 repair_design
-if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 1} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 0.3} message]} {
     if {![string match *RSZ-0060* $message]} { error $message }
     puts "eco: hold repair stopped at its buffer limit"
 }
