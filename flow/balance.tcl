@@ -27,6 +27,40 @@ proc driver_of {pin} {
 }
 estimate_parasitics -placement
 
+# MIXED CLOCK DRIVERS
+# A tree buffer that drives registers beside other tree buffers or gates hands its registers to a buffer of their
+# own. Otherwise their delay chain would stack on the chains of the subtree below, which put registers 117 ps past
+# the latest group (runs/gse-setup-after-tree.rst).
+set clock_group_buffer BUFx8_ASAP7_75t_SL
+set mixed 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set registers {}
+    set others 0
+    foreach pin [$output getITerms] {
+        if {[$pin isOutputSignal]} continue
+        if {[string match SDFH* [[[$pin getInst] getMaster] getName]]} { lappend registers $pin } else { incr others }
+    }
+    if {![llength $registers] || !$others} continue
+    set x 0.0
+    set y 0.0
+    foreach pin $registers {
+        lassign [[$pin getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set net [clock_buffer clock_group_[incr mixed] $clock_group_buffer [expr {$x / [llength $registers] / $dbu}] \
+        [expr {$y / [llength $registers] / $dbu}] $output]
+    foreach pin $registers {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+puts "mixed clock drivers split: $mixed"
+detailed_placement
+estimate_parasitics -placement
+
 # BALANCE
 # Each group of sinks with one driver is delayed by a chain of buffers at the driver's input until its mean latency
 # at SS comes within one buffer delay of the latest group at the start. Later rounds correct the estimate.
@@ -101,12 +135,16 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Splitting the gates spread each enable over up to 37 gate copies across the die, and setup repair stalled on the
-# first of those enables for over ten minutes in two runs. This pass leaves setup to a later one. Electrical repair
-# buffers the long enable nets, and hold is repaired at global route, on the routed wires.
+# Electrical repair buffers the long enable nets of the gate copies first. Setup repair then runs with the test
+# ports low. Without an iteration limit it worked on the request_line paths for over 25 minutes, and with a limit
+# of 100 it took 13 minutes (runs/gse-setup-after-tree.rst). Hold is repaired in the global route stage.
 set_max_fanout 16 [current_design]
 repair_design -max_wire_length 80
 set test_ports {scan_en scan_mode}
+set_case_analysis 0 [get_ports $test_ports]
+estimate_parasitics -placement
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+unset_case_analysis [get_ports $test_ports]
 detailed_placement
 optimize_mirroring
 global_connect

@@ -39,11 +39,12 @@ foreach inst [$block getInsts] {
 # A gate whose registers spread over the die needs a deep tree of its own, and the first tree put the latest
 # registers 510 ps behind the clock port. Each gate is therefore split into equal copies that serve at most 24
 # registers each, within 30 um of each other, and stand among them. Every gate then sits at the level of a leaf buffer and drives its
-# registers directly, which also balances gated registers against free ones. The copies are of the x4 gate,
-# since the x2 of synthesis gave 160 ps of slew on 23 registers.
+# registers directly, which also balances gated registers against free ones. The copies are of the x8 gate. The
+# x2 of synthesis gave 160 ps of slew on 23 registers, and the x4 took 34 ps to clock 16 registers at SS where the
+# x8 takes 23 ps. The x8's clock pin of 5.9 fF gives part of that back in the leaf buffer above it.
 set gate_group_max 24
 set gate_group_span 30.0                  ;# um, width plus height of a group
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 proc split_sinks {pins} {
     set points [lmap pin $pins { list $pin {*}[[$pin getInst] getLocation] }]
     set xs [lmap point $points { lindex $point 1 }]
@@ -125,21 +126,48 @@ set left_x [expr {[$core xMin] / double($dbu) + $core_width / 4}]
 set right_x [expr {[$core xMin] / double($dbu) + $core_width * $right_tap_fraction}]
 set low_y [expr {[$core yMin] / double($dbu) + $core_height / 4}]
 set high_y [expr {[$core yMin] / double($dbu) + $core_height * 3 / 4}]
-set taps {}
-foreach {side x} [list west $left_x east $right_x] {
-    set branch [clock_buffer clock_branch_$side $clock_tree_buffer $x $centre_y $root]
-    foreach {level y} [list south $low_y north $high_y] {
-        dict set taps ${side}_$level [clock_buffer clock_tap_${side}_$level $clock_tree_buffer $x $y $branch]
-    }
-}
-
-# Each register and clock gate joins the tap of its quadrant.
+# A quadrant with more than 500 gates gets a second tap beside the first, and its sinks are split at the median x of
+# its gates, so each tap takes half of them. The north-west quadrant holds 652 gates, whose tree was a level deeper
+# than any other.
+set gate_tap_limit 500
+set quadrant_sinks {}
 foreach pin $sinks {
     lassign [[$pin getInst] getLocation] x y
     set side [expr {$x < $centre_x * $dbu ? "west" : "east"}]
     set level [expr {$y < $centre_y * $dbu ? "south" : "north"}]
-    $pin disconnect
-    $pin connect [dict get $taps ${side}_$level]
+    dict lappend quadrant_sinks ${side}_$level $pin
+}
+set taps {}
+foreach {side x} [list west $left_x east $right_x] {
+    set branch [clock_buffer clock_branch_$side $clock_tree_buffer $x $centre_y $root]
+    foreach {level y} [list south $low_y north $high_y] {
+        set pins [dict get $quadrant_sinks ${side}_$level]
+        set gate_count 0
+        foreach pin $pins { if {[string match ICG* [[[$pin getInst] getMaster] getName]]} { incr gate_count } }
+        set groups [list $pins]
+        if {$gate_count > $gate_tap_limit} {
+            set gate_xs [lsort -integer [lmap pin $pins {
+                if {![string match ICG* [[[$pin getInst] getMaster] getName]]} continue
+                lindex [[$pin getInst] getLocation] 0
+            }]]
+            set split_x [lindex $gate_xs [expr {[llength $gate_xs] / 2}]]
+            set groups [list {} {}]
+            foreach pin $pins {
+                lset groups [expr {[lindex [[$pin getInst] getLocation] 0] < $split_x ? 0 : 1}] end+1 $pin
+            }
+        }
+        set part 0
+        foreach group $groups {
+            set name clock_tap_${side}_$level
+            if {[llength $groups] > 1} { append name _[incr part] }
+            set tap [clock_buffer $name $clock_tree_buffer $x $y $branch]
+            dict set taps $name $tap
+            foreach pin $group {
+                $pin disconnect
+                $pin connect $tap
+            }
+        }
+    }
 }
 set trunk_insts [lmap inst [$block getInsts] {
     if {![string match clock_* [$inst getName]]} continue
@@ -148,8 +176,9 @@ set trunk_insts [lmap inst [$block getInsts] {
 detailed_placement
 foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 
-# The trunk and H-tree nets are routed at double width and spacing.
-create_ndr -name clock_trunk -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
+# The trunk and H-tree nets are routed wide, for a fifth of the resistance. The kit's width table on M6 and M7
+# allows 0.032 um and then 0.16 um, so the rule takes 0.16 um with double spacing.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 foreach inst $trunk_insts { assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName] }
 
 # LEAF TREES
@@ -159,9 +188,11 @@ set_wire_rc -clock -layer M6
 # Every tap and the APB clock get a tree of their own. The gates' outputs need none.
 set clock_leaf_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_nets [concat [lmap net [dict values $taps] {$net getName}] apb_clk]
+# The tree builder takes the gates for macro pins and clusters them by four by default, which made the gate tree of
+# the north-west tap (652 gates) five buffers deep. Clusters of six keep every gate tree at four or less.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_leaf_buffers \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none \
-    -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -macro_clustering_size 6 \
+    -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 proc driver_of {pin} {

@@ -18,7 +18,7 @@ module SDFHx1_ASAP7_75t_SL (QN, D, SE, SI, CLK);
 endmodule
 
 // CLOCK GATES
-// Synthesis maps every gate to the x2 cell. The clock tree stage splits the gates into x4 copies.
+// Synthesis maps every gate to the x2 cell. The clock tree stage splits the gates into x4 or x8 copies.
 module ICGx2_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
@@ -29,6 +29,15 @@ module ICGx2_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
 endmodule
 
 module ICGx4_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg open;
+
+  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
+
+module ICGx8DC_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg open;
