@@ -176,11 +176,15 @@ the register tree, hung after the tree is built.
 The first trees (runs/, clock tree record) showed that a gate's own tree is too deep here. The gates of the write
 path and the write-combine buffer each drive 500 to 600 registers spread over the die, and a tree of four levels
 below such a gate put its registers 510 ps behind the clock port. The tree stage therefore splits every gate into
-copies of the x4 gate, each serving at most 24 registers that lie within 30 um of each other, and places each copy
+copies of the x8 gate, each serving at most 24 registers that lie within 30 um of each other, and places each copy
 among its registers. The gates then sit among the leaf buffers of the tap trees and drive their registers directly,
-so gated and free registers have the same depth. What remains is balanced with chains of delay cells at the input
-of each leaf driver, up to the latest group's latency. The trunk uses CKINVDCx20 inverters, four of them 74 um
-apart, and with the two of the H-tree the polarity is kept.
+so gated and free registers have the same depth. A quadrant with more than 500 gates gets a second tap beside the
+first, and the tree builder clusters the gates by six. What remains is balanced with chains of delay cells at the
+input of each leaf driver, up to the latest group's latency, and a tree buffer that drives registers beside other
+tree buffers hands its registers to a buffer of their own first. The trunk uses CKINVDCx20 inverters, four of them
+74 um apart (85 um on the 40% core), and with the two of the H-tree the polarity is kept. The trunk and H-tree nets
+are routed 0.16 um wide with double spacing, since the kit's width table on M6 and M7 allows nothing between
+0.032 and 0.16 um.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +220,9 @@ The trunk figure is an estimate from the kit's SS Liberty and layer RC. A BUFx12
 grade. The trunk needs three or four such stages, 80 to 110 ps, and their transitions stay near 20 ps, well under
 the 60 ps clock limit.
 The first trees measured about 125 ps for the trunk, 51 ps for the H-tree and 170 to 185 ps below the tap, as
-estimated on placement parasitics. The leaves are over their budget, and the insertion cap is checked on the
-routed extraction.
+estimated on placement parasitics. On the 40% core the trunk and H-tree take about 218 ps to the taps at single
+width, and the latest group after balancing comes at about 394 ps (runs/, clock insertion attempts). The leaves
+are over their budget, and the insertion cap is checked on the routed extraction.
 
 ``apb_clk`` (100 MHz) is asynchronous and serves only the APB side of ``apb_regs`` at the left edge. Its tree is
 small and local, and its nets are on M6 and M7 above the leaves like those of ``core_clk``.

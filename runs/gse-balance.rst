@@ -46,3 +46,53 @@ mean at every corner.
 The same run showed that one SRAM clock pin (u_wcb.u_data_hi.u_ram/clk) had been hung on the apb_clk tree, since
 the search for the nearest leaf buffer took the APB tree's buffers too. The tree stage now looks only at the core
 taps' leaf buffers, and the tree was built again.
+
+Third pass
+----------
+
+The third pass keeps the placement of gse-place-6 and changes the tree and the balance stage, each for a cause found
+in the second pass (runs/gse-clock-attempts.rst and runs/gse-setup-after-tree.rst):
+
+- x8 gate copies, gate clusters of six in the tree builder and a second tap for the quadrant of 652 gates;
+- a trunk rule of 0.16 um width on M6 and M7, which the kit's width table allows, in place of the malformed rule;
+- the registers of a tree buffer that also drives other tree buffers get a buffer of their own (one such buffer);
+- setup repair after the tree, with the test ports low and an iteration limit of 100.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after balancing
+     - gse-balance-4
+     - gse-balance-5
+   * - clock insertion at SS with the grade (placement estimate)
+     - 537.4 ps
+     - 422.8 ps
+   * - clock skew at SS
+     - 130.9 ps
+     - 43.7 ps
+   * - latest group before the delay chains
+     - 420.3 ps
+     - 394.0 ps
+   * - delay cells in the chains
+     - 4,955
+     - 2,088
+   * - setup at SS, test ports low
+     - -280.7 ps, TNS -54.1 ns
+     - -85.8 ps, TNS -2.3 ns
+   * - hold at SS and FF, test ports free
+     - -123.5 ps, TNS -160.8 ns
+     - -76.0 ps, TNS -130.9 ns
+   * - instances, utilization
+     - 181,159, 48.6%
+     - 178,190, 49.2%
+   * - SLVT share
+     - 19.0%
+     - 18.5%
+
+The estimate does not see the trunk's width, so its effect on insertion waits for the routed extraction. The worst
+setup paths are now register to register into request_line and out_waddr (-85.8 ps), which were already -38 ps at
+placement. Hold still fails at 15,571 endpoints, most of them scan inputs. A scan input whose flop is clocked by
+another leaf driver than the flop before it in the chain sees the OCV derate on both clock branches, the 10 ps hold
+uncertainty and the 10 ps repair margin, which a bare QN to SI connection cannot cover at FF. The delay chains of
+the global route stage added 26,747 cells for it. Ordering each chain by leaf driver after the tree would take most
+of them away, and is the next step.

@@ -63,3 +63,27 @@ instances at 47%, and the balanced tree (gse-balance-4) 181,159 at 49%.
 The hold misses come from the spread of the clock, which the setup record of this pass traces to the balance stage
 (runs/gse-setup-after-tree.rst). Fixing that spread is the real cure, and it would take most of the delay cells
 away.
+- gse-groute-5 ran the stage with the delay chains (about 30,000 cells more, 211,000 instances) and 50 extra passes
+  allowed. The passes slowed from about one minute to ten minutes each and had not removed the overflow after 28
+  passes and 96 minutes, so the run was stopped. The chains sit beside the registers, where the pins are densest.
+- gse-groute-6 repeated the stage on a copy of gse-balance-4 with 15 extra passes and the congestion allowed. After
+  14 passes the router dropped the trunk's wide rule on clock_trunk_3_output "to reduce congestion" and started its
+  passes again. The trunk rule was malformed in this pass (runs/gse-clock-attempts.rst). It finished in 63
+  minutes, pin access and delay chains included, with 1,012 overflowed edges:
+
+  .. code-block:: text
+
+     Layer   Usage (%)   Max H / Max V / Total Overflow
+     M2       57.83%      2 / 0 / 119
+     M3       57.77%      1 / 2 / 16
+     M4       59.57%      3 / 0 / 269
+     M5       37.21%      1 / 2 / 32
+     M6       33.11%      5 / 0 / 567
+     M7       11.92%      1 / 2 / 9
+
+  More than half of the overflow is on M6 while M7 stays at 12%. The clock nets above the leaves may use only M6
+  and M7, and the 4,955 delay cells of gse-balance-4 put short clock nets in heaps beside their drivers, each with
+  a via stack up to M6.
+
+Neither route went on to detailed routing. The clock fixes of the third pass take most of the delay chains away,
+so the second pass was left at global route and the third pass was started from the tree stage instead.

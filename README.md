@@ -16,10 +16,10 @@ doc/figures/gse_after_tree.png. No routed picture exists yet.*
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of commit
-b8e290a, the RTL freeze, which later commits leave unchanged (run rtl-freeze in runs/). Layout figures come from
-the second pass on the frozen RTL, at 40% starting utilization: synthesis to the balanced tree with the flow of
-commit 8b24c19 (runs gse-place-6 and gse-balance-4), and global route with that of commit 616b15a. Items marked
-open are listed in `signoff/pending` or below.
+b8e290a, the RTL freeze, which later commits leave unchanged (run rtl-freeze in runs/). Layout figures come from the
+third pass on the frozen RTL, at 40% starting utilization: placement with the flow of commit 8b24c19 (run
+gse-place-6), and the tree and its balancing with that of commit c426bbd (gse-balance-5). Global route figures come
+from the second pass (gse-groute-2 and 6). Items marked open are listed in `signoff/pending` or below.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
@@ -31,16 +31,17 @@ open are listed in `signoff/pending` or below.
 | column requests per kcycle | 1000 | 1000 | met | rtl-freeze, b8e290a |
 | write-combine merges per kcycle | 500 | 250 (LANES 2) | open | rtl-freeze, b8e290a |
 | read to dense line | at most 10 cycles | 10 cycles (reversed returns included) | met | rtl-freeze, b8e290a |
-| placed cells (taps aside) | about 50,000 (estimate) | 174,070 after the tree | missed | gse-balance-4, 8b24c19 |
-| clock insertion at SS, aged | at most 350 ps | 537.4 ps after balancing (placement estimate) | missed | gse-balance-4, 8b24c19 |
-| clock skew at SS, aged | at most 80 ps | 130.9 ps after balancing (placement estimate) | missed | gse-balance-4, 8b24c19 |
-| setup at SS with aging, after the tree | at least -62 ps | -280.7 ps (TNS -54.1 ns), no setup repair | missed | gse-balance-4, 8b24c19 |
-| hold at SS and FF, after the tree | 0 ps | -123.5 ps before hold repair | open | gse-balance-4, 8b24c19 |
-| SLVT share | at most 25% of cells | 19.04% | met | gse-balance-4, 8b24c19 |
-| utilization after the tree | | 48.6% | | gse-balance-4, 8b24c19 |
-| global route overflow | none before detailed route | none after 22 extra passes | met | gse-groute-2, 8b24c19 |
-| scan shift, 12 chains | every chain flushes | not rerun on the second pass | open | |
-| four-state reset, control outputs | none unknown | not rerun on the second pass | open | |
+| placed cells (taps aside) | about 50,000 (estimate) | 171,101 after the tree | missed | gse-balance-5, c426bbd |
+| clock insertion at SS, aged | at most 350 ps | 422.8 ps after balancing (placement estimate) | missed | gse-balance-5, c426bbd |
+| clock skew at SS, aged | at most 80 ps | 43.7 ps after balancing (placement estimate) | met at this stage | gse-balance-5, c426bbd |
+| setup at SS with aging, after the tree | at least -62 ps | -85.8 ps (TNS -2.3 ns) | missed | gse-balance-5, c426bbd |
+| hold at SS and FF, after the tree | 0 ps | -76.0 ps before hold repair | open | gse-balance-5, c426bbd |
+| SLVT share | at most 25% of cells | 18.48% | met | gse-balance-5, c426bbd |
+| utilization after the tree | | 49.2% | | gse-balance-5, c426bbd |
+| global route overflow, without hold delay cells | none before detailed route | none after 22 extra passes | met | gse-groute-2, 8b24c19 |
+| global route overflow, with hold delay cells | none before detailed route | 1,012 edges after 15 passes (567 on M6) | missed | gse-groute-6, 73ac77b |
+| scan shift, 12 chains | every chain flushes | 12 of 12 (25,036 flops) on the netlist after the tree | met before routing | gse-balance-4, 8b24c19 |
+| four-state reset, control outputs | none unknown | 12 of 12 known on the netlist after the tree | met before routing | gse-balance-4, 8b24c19 |
 | clock layers above the leaves | M6 and M7 only | not routed yet | open | |
 | routing, GDS, DRC, LVS, IR drop, power, full sign-off | SIGNOFF PASS | not reached | open | |
 
@@ -56,30 +57,32 @@ layer and cell-share checks and their self-tests.
 
 Open:
 
-- The design is not signed off, and `make signoff` has not yet reached GDS. The second pass is in detailed routing.
-  Detailed route, the ECO stage, fill, GDS and the whole `signoff run` have not finished on it.
-- The first pass's core (52%) did not route. The second starts at 40% and places for routability, and its global
-  route reached no overflow (runs/gse-groute.rst). Repair after global route took over 20 minutes in
-  repair_design alone, so hold is now fixed before the route and the routed wires are repaired in the ECO stage.
-- Hold before the route failed at 17,451 endpoints by up to 123.5 ps at FF, and repair_timing -hold took about a
-  second a buffer. The groute stage therefore delays each failing endpoint by a chain of delay cells sized from its
-  own slack, which added about 30,000 cells. Endpoints whose setup fails too are left, among them the
-  mc_rank_avail, mc_rd_valid, mc_req_grant and host_cpl_ready inputs.
-- The clock spread is too wide. The balance stage puts a delay chain on a tree buffer that drives registers beside
-  leaf buffers, and the leaf groups below get chains of their own, so their registers arrive up to 537 ps against
-  a 420 ps target. This is the main cause of the setup misses of the enables and of the hold misses
-  (runs/gse-setup-after-tree.rst). The fix and a bounded setup repair are measured there but are not in this pass.
-- Clock insertion misses the 350 ps cap. Ten tree variants on the 40% core reached 395 ps for the latest group at
-  best, against 420 ps for the tree of this pass (runs/gse-clock-attempts.rst). The trunk's wider wire rule is not
-  applied, since its create_ndr line is malformed and asks for a width that the kit's M6 and M7 do not allow.
-- Setup after the tree misses by 280.7 ps with no setup repair in this pass. A repair bounded by an iteration
-  limit took 13 minutes and reached -132 ps, and with the clock fix -87.5 ps.
+- The design is not signed off, and `make signoff` has not reached GDS. No pass has been detail-routed, so the ECO,
+  fill, GDS and routed-picture steps and the whole `signoff run` have not run on this design. The third pass was
+  in its global route stage when these figures were written.
+- The first pass's core (52%) did not route. At 40% the second pass routed with no overflow (gse-groute-2), but hold
+  repair then needed about 30,000 delay cells, and with them in, the route kept 1,012 overflowed edges after 15
+  passes, most on M6, where the clock nets above the leaves and their via stacks crowd (runs/gse-groute.rst).
+- Hold fails at about 15,600 endpoints before the route, most of them scan inputs, by up to 76 ps at FF. A bare QN
+  to SI connection between flops on different leaf drivers cannot cover the clock derates, the hold uncertainty and
+  the repair margin. repair_timing -hold took about a second a buffer here, so the global route stage inserts delay
+  chains sized from each endpoint's slack, about 26,700 cells in the third pass. Ordering each scan chain by leaf
+  driver after the tree would take most of them away and is the next step. Endpoints whose setup fails too are
+  left, among them the mc_rank_avail, mc_rd_valid, mc_req_grant and host_cpl_ready inputs.
+- Clock insertion misses the 350 ps cap: 422.8 ps after balancing in the third pass, on placement estimates that do
+  not see the trunk's 0.16 um wire. Ten tree variants were tried (runs/gse-clock-attempts.rst), and the best of
+  them is in the third pass. What limits it is the resistance of the trunk and H-tree, about 218 ps to the taps.
+- Setup after the tree misses by 85.8 ps (TNS -2.3 ns) with a setup repair bounded to 100 iterations. The worst
+  paths are register to register into request_line and out_waddr, already -38 ps at placement, and the enables of
+  the split clock gates, whose logic stays where the original gate was placed (runs/gse-setup-after-tree.rst).
 - The cell count is far above the estimate (123,198 synthesized cells at LANES 2, 145,310 at LANES 4; see
   runs/trial_synthesis.rst). LANES is set to 2, the nearest, so the gather element, dense line and merge rates are
   half of the goals in the locked limits, which assume LANES 4. The three goals are listed in `signoff/pending`.
 - Flat timing across a hierarchy does not apply: the block is flat.
 - Placement goes by wire length and congestion, because the timing-driven placer did not finish its first timing
   iteration on this netlist.
+- Detailed routing stops after 15 search-and-repair passes, to bound a first pass. Violations it leaves would stand
+  in the router's report and in the sign-off.
 - Three mutants survive (27 of 30 are caught, above the bar of 26): the merge's lane-hit flag and the recent-bank
   eviction change only the order of requests, which the specification leaves free, and one clock-gate enable changes
   only power. No port shows them, so no bench check was added.
@@ -111,7 +114,8 @@ Other targets: `make bench` (the bench runs alone), `make model` (the Murphi mod
 `make floorplan`, ..., `make place`, `make cts`, `make balance`, `make groute`, `make droute`, `make eco`,
 `make final` (each flow stage, rerun when its inputs' content changes; `final` writes the GDS and the routed
 picture), `make signoff` (the flow to GDS, `signoff run signoff/gse.toml` and every project check below),
-`make signoff-function` (function checks with coverage).
+`make signoff-function` (function checks with coverage). After a change that moves the main figures,
+`make signoff SIGNOFF_FLAGS=--record` writes them to runs/signoff.csv, which the sign-off's record check compares with.
 
 The project checks, on `build/gse/final.odb` and its netlist unless `CHECK_ODB` or `GSE_NETLIST` says otherwise,
 each with a `-selftest` twin that must see it fail: `make scan-shift` (a pattern through all twelve chains in
