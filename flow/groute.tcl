@@ -11,6 +11,75 @@ set test_ports {scan_en scan_mode}
 # Pin access took 35 minutes on four threads (run gse-groute-1); this stage runs on six.
 set_thread_count 6
 
+# SCAN CHAIN ORDER
+# A scan input whose flop hangs on another leaf driver than the flop before it misses hold at FF by up to 76 ps,
+# since the clock derates act on both branches below their common point. Each chain is therefore ordered by leaf
+# driver, in the order in which the drivers first appear along it, so that most links join flops of one driver. The
+# last flop, which is no synchronizer's first stage, stays last. Buffers left driving nothing are removed.
+set block [ord::get_db_block]
+proc scan_successor {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} { return $inst }
+            if {[regexp {^(BUF|HB)} $master]} { lappend queue [[$inst findITerm Y] getNet] }
+        }
+    }
+    return ""
+}
+proc clock_driver {flop} {
+    foreach pin [[[$flop findITerm CLK] getNet] getITerms] { if {[$pin isOutputSignal]} { return [$pin getInst] } }
+    error "no clock driver for [$flop getName]"
+}
+set out [open $reports/scan_order.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [scan_successor [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set head [[$first findITerm SI] getNet]
+    set flops {}
+    for {set flop $first} {$flop ne ""} {set flop [scan_successor [[$flop findITerm QN] getNet]]} { lappend flops $flop }
+    set groups {}
+    set hops_before 0
+    set previous ""
+    foreach flop [lrange $flops 0 end-1] {
+        set driver [clock_driver $flop]
+        if {$driver ne $previous} { incr hops_before }
+        set previous $driver
+        dict lappend groups [$driver getName] $flop
+    }
+    set order [concat {*}[dict values $groups] [lindex $flops end]]
+    if {[llength $order] != [llength $flops]} { error "chain $chain: order lost flops" }
+    set net $head
+    foreach flop $order {
+        set input [$flop findITerm SI]
+        $input disconnect
+        $input connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+    puts $out [format "chain %2d %6d flops, runs of one leaf driver %6d before, %6d after" $chain \
+        [llength $flops] $hops_before [dict size $groups]]
+}
+close $out
+set removed 1
+set unloaded 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+        incr unloaded
+    }
+}
+puts "scan chains ordered by leaf driver, $unloaded buffers without loads removed"
+
 # HOLD REPAIR BEFORE ROUTING
 # Repair on global-route parasitics reroutes every new net at once, and repair_design alone ran for over 20 minutes
 # there (run gse-groute-2). repair_timing -hold times the whole design twice for every buffer, about a second each,
