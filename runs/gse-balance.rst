@@ -94,5 +94,11 @@ setup paths are now register to register into request_line and out_waddr (-85.8 
 placement. Hold still fails at 15,571 endpoints, most of them scan inputs. A scan input whose flop is clocked by
 another leaf driver than the flop before it in the chain sees the OCV derate on both clock branches, the 10 ps hold
 uncertainty and the 10 ps repair margin, which a bare QN to SI connection cannot cover at FF. The delay chains of
-the global route stage added 26,747 cells for it. Ordering each chain by leaf driver after the tree would take most
-of them away, and is the next step.
+the global route stage added 26,747 cells for it (gse-groute-7).
+
+The global route stage now first orders each chain by leaf driver, in the order in which the drivers first appear
+along it, and keeps each chain's last flop last. On a copy of gse-balance-5 this took the runs of flops on one
+driver from 17,292 to 2,616 over the twelve chains and removed 125 buffers left without loads. The delay chains then
+went from 15,571 endpoints and 26,747 cells to 5,179 endpoints and 12,255 cells, in 4.5 minutes for ordering and
+chains together. Hold after the chains is -79.1 ps (TNS -0.67 ns) at 25 port inputs whose setup fails too. The scan
+shift check passes on that netlist (12 chains, 25,036 flops).

@@ -33,4 +33,4 @@ gse-groute-5,2026-12-20,616b15a,groute (stopped after 28 overflow passes),,,-57.
 gse-groute-6,2026-12-20,73ac77b,groute on a copy of gse-balance-4 (15 overflow passes),,,-57.0,1012,,,
 gse-cts-9,2026-12-20,c426bbd,cts,,,,,,,
 gse-balance-5,2026-12-20,c426bbd,balance,-85.8,-2293,-76.0,,,31829,178190
-gse-groute-7,2026-12-20,c426bbd,groute (not finished at landing),,,,,,,
+gse-groute-7,2026-12-20,c426bbd,groute (in global route at landing; chains not ordered),,,,,,,

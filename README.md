@@ -41,6 +41,7 @@ from the second pass (gse-groute-2 and 6). Items marked open are listed in `sign
 | global route overflow, without hold delay cells | none before detailed route | none after 22 extra passes | met | gse-groute-2, 8b24c19 |
 | global route overflow, with hold delay cells | none before detailed route | 1,012 edges after 15 passes (567 on M6) | missed | gse-groute-6, 73ac77b |
 | scan shift, 12 chains | every chain flushes | 12 of 12 (25,036 flops) on the netlist after the tree | met before routing | gse-balance-4, 8b24c19 |
+| scan shift, chains ordered by leaf driver | every chain flushes | 12 of 12 on the ordered netlist with hold delay cells | met before routing | copy of gse-balance-5, 2bcf72e |
 | four-state reset, control outputs | none unknown | 12 of 12 known on the netlist after the tree | met before routing | gse-balance-4, 8b24c19 |
 | clock layers above the leaves | M6 and M7 only | not routed yet | open | |
 | routing, GDS, DRC, LVS, IR drop, power, full sign-off | SIGNOFF PASS | not reached | open | |
@@ -66,9 +67,11 @@ Open:
 - Hold fails at about 15,600 endpoints before the route, most of them scan inputs, by up to 76 ps at FF. A bare QN
   to SI connection between flops on different leaf drivers cannot cover the clock derates, the hold uncertainty and
   the repair margin. repair_timing -hold took about a second a buffer here, so the global route stage inserts delay
-  chains sized from each endpoint's slack, about 26,700 cells in the third pass. Ordering each scan chain by leaf
-  driver after the tree would take most of them away and is the next step. Endpoints whose setup fails too are
-  left, among them the mc_rank_avail, mc_rd_valid, mc_req_grant and host_cpl_ready inputs.
+  chains sized from each endpoint's slack, about 26,700 cells in the third pass. The stage now first orders each
+  scan chain by leaf driver, which on a copy of gse-balance-5 left 5,179 endpoints and 12,255 delay cells, with the
+  scan shift check passing on that netlist (runs/gse-balance.rst). No route has been run with the ordered chains.
+  Endpoints whose setup fails too are left, among them the mc_rank_avail, mc_rd_valid, mc_req_grant and
+  host_cpl_ready inputs.
 - Clock insertion misses the 350 ps cap: 422.8 ps after balancing in the third pass, on placement estimates that do
   not see the trunk's 0.16 um wire. Ten tree variants were tried (runs/gse-clock-attempts.rst), and the best of
   them is in the third pass. What limits it is the resistance of the trunk and H-tree, about 218 ps to the taps.
