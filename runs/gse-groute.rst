@@ -81,7 +81,10 @@ away.
      M6       33.11%      5 / 0 / 567
      M7       11.92%      1 / 2 / 9
 
-  More than half of the overflow is on M6 while M7 stays at 12%. The clock nets above the leaves may use only M6
+  Its timing on global-route parasitics was far from the placement estimate: setup -514.3 ps (TNS -424 ns) on
+  the gate enables and the request_line paths, and hold -124.6 ps (TNS -134 ns) at FF on register-to-register D
+  pins that the chains had cleared on placement parasitics (free_pick into row_hit, retire_line into the entry
+  lines), at 211,627 instances and 52% utilization. More than half of the overflow is on M6 while M7 stays at 12%. The clock nets above the leaves may use only M6
   and M7, and the 4,955 delay cells of gse-balance-4 put short clock nets in heaps beside their drivers, each with
   a via stack up to M6.
 

@@ -30,7 +30,7 @@ gse-groute-2,2026-12-20,8b24c19,groute (stopped in repair_design after routing),
 gse-groute-3,2026-12-20,0022f62,groute (stopped in hold repair),,,-123.5,,,,
 gse-groute-4,2026-12-20,f564ddd,groute (stopped in hold repair),,,-123.5,,,,
 gse-groute-5,2026-12-20,616b15a,groute (stopped after 28 overflow passes),,,-57.0,,,,
-gse-groute-6,2026-12-20,73ac77b,groute on a copy of gse-balance-4 (15 overflow passes),,,-57.0,1012,,,
+gse-groute-6,2026-12-20,73ac77b,groute on a copy of gse-balance-4 (15 overflow passes),-514.3,-424081,-124.6,1012,,33506,211627
 gse-cts-9,2026-12-20,c426bbd,cts,,,,,,,
 gse-balance-5,2026-12-20,c426bbd,balance,-85.8,-2293,-76.0,,,31829,178190
 gse-groute-7,2026-12-20,c426bbd,groute (in global route at landing; chains not ordered),,,,,,,

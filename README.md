@@ -63,7 +63,9 @@ Open:
   in its global route stage when these figures were written.
 - The first pass's core (52%) did not route. At 40% the second pass routed with no overflow (gse-groute-2), but hold
   repair then needed about 30,000 delay cells, and with them in, the route kept 1,012 overflowed edges after 15
-  passes, most on M6, where the clock nets above the leaves and their via stacks crowd (runs/gse-groute.rst).
+  passes, most on M6, where the clock nets above the leaves and their via stacks crowd (runs/gse-groute.rst). On
+  that route's parasitics setup was -514.3 ps and hold -124.6 ps, far worse than the placement estimates that the
+  repairs were made on.
 - Hold fails at about 15,600 endpoints before the route, most of them scan inputs, by up to 76 ps at FF. A bare QN
   to SI connection between flops on different leaf drivers cannot cover the clock derates, the hold uncertainty and
   the repair margin. repair_timing -hold took about a second a buffer here, so the global route stage inserts delay
