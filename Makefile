@@ -33,7 +33,7 @@ signoff: $(GSE_BUILD)/final.odb
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check CHECK_SPEF=$(GSE_BUILD)/final.spef || failed="$$failed $$check"; \
 	done; \
 	python3 scripts/read_to_line.py build/signoff/gse/report.json || failed="$$failed read-to-line"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -1,12 +1,15 @@
 source flow/common.tcl
 read_db $build/groute.odb
 set_thread_count 14
+# The layers are those of global routing (signals M2 to M7, clocks M6 and M7); the router reaches the cells' M1 pins
+# from M2.
+routing_layers
 
 # DETAILED ROUTE
 # The search-and-repair passes stop after 15. Violations that remain then are left in the report for the ECO stage
 # and the sign-off, rather than running the router's 64 passes on a first pass.
 set start [clock seconds]
-detailed_route -output_drc $reports/droute_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1 \
+detailed_route -output_drc $reports/droute_drc.rpt -verbose 1 \
     -drc_report_iter_step 5 -droute_end_iter 15
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 

@@ -61,7 +61,7 @@ foreach net [dict values $changed] {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 if {[dict size $changed]} {
     set_thread_count 8
-    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 global_connect
 

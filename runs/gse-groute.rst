@@ -90,3 +90,38 @@ away.
 
 Neither route went on to detailed routing. The clock fixes of the third pass take most of the delay chains away,
 so the second pass was left at global route and the third pass was started from the tree stage instead.
+
+Third pass (gse-groute-8)
+-------------------------
+
+gse-groute-8 ran the stage on gse-balance-5 (the third pass's tree) with the scan chains ordered by leaf driver
+before the delay chains. Ordering removed 125 unloaded buffers; the delay chains took three rounds (5,032, 134 and
+13 endpoints, 12,255 cells), and 25 endpoints were left for lack of setup slack, all port inputs whose setup fails
+too. Global routing took 54 minutes: after 14 passes the router again dropped the trunk's rule on
+clock_trunk_3_output and ran 15 passes more. It ended with 1,041 overflowed edges, about as many as gse-groute-6
+with less than half its delay cells:
+
+.. code-block:: text
+
+   Layer   Usage (%)   Max H / Max V / Total Overflow
+   M2       58.12%      2 / 0 / 148
+   M3       57.23%      1 / 1 / 14
+   M4       59.97%      3 / 0 / 256
+   M5       36.22%      1 / 1 / 16
+   M6       33.11%      4 / 0 / 595
+   M7       11.52%      1 / 2 / 12
+
+The congestion report places every overflowed edge in one column, x 82 to 180 um and y 35 to 208 um, almost all
+of it horizontal, around the write-combine entry lines and their gate copies. 66 clock nets pass through it
+(leaf nets of clock_tap_west_north_2 and the entry lines' gate copies among them). The stage gives all clock nets
+M6 and M7 (set_routing_layers -clock), leaf nets included, while the plan asks that only for the nets above the
+leaves: every leaf net then climbs to M6 beside its registers. That fits an overflow that did not fall with the
+delay cells, but it was read from the report, not tested by a run.
+
+Timing on global-route parasitics: setup -410.2 ps (TNS -111.3 ns) at SS, test ports low, led by
+rank_avail[2] into request_line; hold -60.5 ps (TNS -2.9 ns) at FF, on scan-in pins inside the entry lines and on
+retire_line into the entry lines. 12,765 pins break the slew or load limits, the worst at the outputs of delay
+chains (up to 797 ps). 190,320 instances, 185,594 nets, 32,769 um2 and 51% utilization.
+
+The stage was taken on to detailed routing with this overflow and timing, against the flow's own rule of no overflow
+and timing nearly met, because no pass had yet reached a routed database, GDS and a full sign-off run.
