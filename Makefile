@@ -24,16 +24,19 @@ ci-function:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
-# The whole flow to GDS, the sign-off run, and the project's own checks of the final layout. Every check runs, and
-# the target fails at the end if any of them failed.
+# The whole flow to GDS, the sign-off run, and the project's own checks of the final layout. The project's checks run
+# while the sign-off run goes on in the background; every check runs, and the target fails at the end if any of
+# them failed.
 PROJECT_CHECKS := scan-shift reset-sim clock-report clock-layers cell-share
 SIGNOFF_FLAGS ?=                          # --record after a change that moves the main figures
 
 signoff: $(GSE_BUILD)/final.odb
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	@mkdir -p $(GSE_BUILD)/logs; failed=""; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(GSE_BUILD)/logs/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_SPEF=$(GSE_BUILD)/final.spef || failed="$$failed $$check"; \
 	done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(GSE_BUILD)/logs/signoff_run.log; \
 	python3 scripts/read_to_line.py build/signoff/gse/report.json || failed="$$failed read-to-line"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -36,12 +36,16 @@ global_route -start_incremental
 # Setup repair stalled on the gate copies' enable nets in the balance stage, so this pass repairs slew, load and
 # hold only. Hold repair may cost setup slack, as before routing.
 # Each hold buffer costs about a second of timing here, so the repair stops at 0.3% more cells (about 600), and
-# what it leaves stands in the report below.
+# what it leaves stands in the final stage's timing report.
+set start [clock seconds]
 repair_design
+puts "eco: repair_design took [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 0.3} message]} {
     if {![string match *RSZ-0060* $message]} { error $message }
     puts "eco: hold repair stopped at its buffer limit"
 }
+puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
 detailed_placement
 
 set changed {}
@@ -60,12 +64,10 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 if {[dict size $changed]} {
-    set_thread_count 8
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    set_thread_count 14
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 15
 }
 global_connect
 
-# TIMING AFTER
 write_db $build/eco.odb
-extracted_parasitics $build/eco.odb $build/eco.spef
-report_to eco_after.txt { report_slack "AFTER THE ECO" }
+# The timing after the ECO is reported by the final stage, on its own extraction: fill changes no net.
