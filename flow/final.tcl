@@ -9,8 +9,8 @@ source $platform/setRC.tcl
 
 # FILL
 # Every row is filled, with plain filler cells only, since decap cells added after routing can break spacing to
-# the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the wires. The placer matches each gap's implant to its neighbours', so both flavours' fillers are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 foreach net {VDD VSS} {

@@ -125,3 +125,16 @@ chains (up to 797 ps). 190,320 instances, 185,594 nets, 32,769 um2 and 51% utili
 
 The stage was taken on to detailed routing with this overflow and timing, against the flow's own rule of no overflow
 and timing nearly met, because no pass had yet reached a routed database, GDS and a full sign-off run.
+
+Detailed route of the third pass (gse-droute-1)
+-----------------------------------------------
+
+gse-droute-1 routed gse-groute-8 at 14 threads with the repair passes bounded to 15. The first try stopped at once:
+this OpenROAD refuses detailed_route -bottom_routing_layer (DRT-0509), so the stage now takes its layers from
+set_routing_layers, as global routing does. The run then took 82 minutes (73 of them in the router, 13 hours of
+CPU, 32.8 GB at its peak). Violations by pass: 73,057 after the first, 18,866 after the second, then 61, 57 and 51,
+and 8 after the last. All eight are on M6 at x 149.4 to 150.1 um, y 117 to 140 um, beside a VSS strap: four
+spacing markers to VSS, three shorts between signal nets and one short to VSS. Wire length 2,460,627 um
+(M2 335,572, M3 681,182, M4 668,020, M5 396,240, M6 281,636, M7 97,975), 2,579,617 vias. check_antennas found
+nothing, as it must with a technology LEF that has no antenna rules. The global route's 1,041 overflowed edges did
+not stop the router from converging.

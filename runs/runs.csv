@@ -35,3 +35,4 @@ gse-cts-9,2026-12-20,c426bbd,cts,,,,,,,
 gse-balance-5,2026-12-20,c426bbd,balance,-85.8,-2293,-76.0,,,31829,178190
 gse-groute-7,2026-12-20,c426bbd,groute (in global route at landing; chains not ordered),,,,,,,
 gse-groute-8,2026-12-20,98c2eb2,groute (chains ordered; 15 overflow passes twice),-410.2,-111298,-60.5,1041,,32769,190320
+gse-droute-1,2026-12-20,522f7d8,droute (15 passes),,,,,8,,

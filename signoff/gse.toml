@@ -2,10 +2,13 @@ include = "signoff/gse.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/gse"                       # signoff run ... -D build=FOLDER judges another build of the flow
+
 [files]
-synth = "build/gse/synth.v"
-odb = "build/gse/final.odb"
-gds = "build/gse/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
