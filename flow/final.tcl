@@ -47,4 +47,4 @@ report_to final_area.txt {
 set cell_streams [lmap flavour {L SL} { string cat $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
 exec $::env(PYTHON_EXE) flow/gds.py $build/final.def $build/final.gds $platform/KLayout/asap7.lyt gse \
     [join [concat $tech_lef $cell_lefs $macro_lefs]] [join $cell_streams] {fake.*} >@ stdout
-exec $::env(PYTHON_EXE) flow/picture.py $build/final.def $reports/final.png {*}[concat $tech_lef $cell_lefs $macro_lefs]
+exec $::env(PYTHON_EXE) flow/picture.py --wires $build/final.def $reports/final.png {*}[concat $tech_lef $cell_lefs $macro_lefs]

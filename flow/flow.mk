@@ -62,6 +62,18 @@ flow-always:
 synth: $(GSE_BUILD)/synth.v
 floorplan macros pins pdn scan global_place place cts balance groute droute eco final: %: $(GSE_BUILD)/%.odb
 
+# The final stage on the detailed route itself, with the ECO stage left out, in a build folder of its own. It serves
+# when the ECO stage has not finished; `signoff run signoff/gse.toml -D build=$(GSE_BUILD)-noeco` then judges it.
+NOECO_BUILD := $(GSE_BUILD)-noeco
+.PHONY: final-without-eco
+final-without-eco: $(GSE_BUILD)/droute.odb
+	mkdir -p $(NOECO_BUILD)/logs $(NOECO_BUILD)/reports
+	ln -sfn $(abspath $(GSE_BUILD))/droute.odb $(NOECO_BUILD)/eco.odb
+	ln -sfn $(abspath $(GSE_BUILD))/synth.v $(NOECO_BUILD)/synth.v
+	cp flow/final.tcl $(NOECO_BUILD)/logs/final.tcl
+	GSE_BUILD=$(NOECO_BUILD) $(OPENROAD_RUN) $(NOECO_BUILD)/logs/final.tcl > $(NOECO_BUILD)/logs/final.log 2>&1 || \
+	    (tail -20 $(NOECO_BUILD)/logs/final.log; exit 1)
+
 # CI
 # Synthesis through global placement, the early sign-off on the placed database, and the floorplan check.
 ci-flow: $(GSE_BUILD)/global_place.odb

@@ -3,7 +3,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-definition, picture, *lefs = sys.argv[1:]
+# With --wires first, only the top cell's shapes are drawn (routing, pins, the cells' outlines), so a routed and
+# filled layout shows its wires rather than a field of filler cells.
+wires = sys.argv[1] == "--wires"
+definition, picture, *lefs = sys.argv[2:] if wires else sys.argv[1:]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
@@ -13,7 +16,11 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(definition, options, True)
-view.max_hier()
+if wires:
+    view.min_hier_levels = 0
+    view.max_hier_levels = 1
+else:
+    view.max_hier()
 view.zoom_fit()
 
 # The picture keeps the die's proportions.
