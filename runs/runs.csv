@@ -36,3 +36,5 @@ gse-balance-5,2026-12-20,c426bbd,balance,-85.8,-2293,-76.0,,,31829,178190
 gse-groute-7,2026-12-20,c426bbd,groute (in global route at landing; chains not ordered),,,,,,,
 gse-groute-8,2026-12-20,98c2eb2,groute (chains ordered; 15 overflow passes twice),-410.2,-111298,-60.5,1041,,32769,190320
 gse-droute-1,2026-12-20,522f7d8,droute (15 passes),,,,,8,,
+gse-eco-1,2026-12-20,1099823,eco (stopped in the incremental global route of 22046 nets),-609.2,-256810,-80.8,,,,
+gse-final-1,2026-12-20,b871344,final on gse-droute-1 without the ECO,-609.2,-256810,-80.8,,8,32769,190320

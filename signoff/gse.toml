@@ -29,6 +29,39 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 # SCAN
+# STRUCTURE
+# Inputs that the engine ignores by the Interface specification, sections "Descriptors" and "Registers".
+[[allow]]
+what = "unread_input"
+names = ["host_desc_data[3]", "host_desc_data[4]", "host_desc_data[5]", "host_desc_data[6]", "host_desc_data[7]",
+         "host_desc_data[69]", "host_desc_data[70]", "host_desc_data[71]",
+         "host_desc_data[109]", "host_desc_data[110]", "host_desc_data[111]", "host_desc_data[112]",
+         "host_desc_data[113]", "host_desc_data[114]", "host_desc_data[115]", "host_desc_data[116]",
+         "host_desc_data[117]", "host_desc_data[118]", "host_desc_data[119]", "host_desc_data[120]",
+         "host_desc_data[121]", "host_desc_data[122]", "host_desc_data[123]", "host_desc_data[124]",
+         "host_desc_data[125]", "host_desc_data[126]", "host_desc_data[127]"]
+reason = "reserved descriptor fields (bits 7:3, 71:69 and 127:109), which the specification ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["host_desc_data[32]", "host_desc_data[33]", "host_desc_data[34]", "host_desc_data[72]", "host_desc_data[73]"]
+reason = "the base's bits 2:0 and the stride or index list's bits 1:0, which the specification ignores for every kind (elements are 8-byte words, index words 4-byte)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are at word addresses; the specification ignores apb_paddr[1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
+         "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+         "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+         "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+         "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+         "apb_pwdata[31]"]
+reason = "CTRL.HALT (bit 0) is the only register bit that takes written data; a write to a counter clears it whatever the data"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,59 @@
+ECO and final stages of the third pass
+======================================
+
+gse-eco-1 (stopped)
+-------------------
+
+The ECO stage ran on gse-droute-1 with the flow of commit 1099823.
+
+- Extraction of the routed database took about five minutes (185,683 nets). On those parasitics, before any
+  repair: setup -609.24 ps (TNS -256.8 ns) at SS with the test ports low, hold -80.75 ps (TNS -8.2 ns) with the test
+  ports free, and 19,905 pins over the slew or load limits.
+- repair_design took 61 s: 5,051 buffers in 5,149 nets and 1,851 cells resized.
+- Hold repair, capped at 0.3% more cells, took 176 s on 830 failing endpoints and stopped with RSZ-0064 (not all
+  repaired within the margin).
+- Detailed placement moved cells by up to 21.1 um (0.1 um on average), which left 22,046 nets to route again.
+- The incremental global route of those nets then ran 43 minutes on one thread without finishing, and the run was
+  stopped, so that the sign-off run had the machine and the session's time. No eco.odb was written.
+
+An incremental route of 22,046 nets is a tenth of the design, so the next ECO should move fewer cells: repair slew
+where the route already shows it, before detailed routing, and keep the ECO to hold cells and resizing.
+
+gse-final-1 (the final stage on the detailed route, ECO left out)
+-----------------------------------------------------------------
+
+`make final-without-eco` ran the final stage of commit b871344 on gse-droute-1 itself, in build/gse-noeco. The
+committed picture was drawn from its DEF with the --wires option of commit 51e1b28, which changes only the drawing.
+
+- Fill: 1,086,616 filler cells of both flavours. The first try stopped with DPL-0050 (no filler for the SLVT
+  implant), since the stage offered only the LVT fillers.
+- check_placement and check_power_grid (VDD, VSS) passed.
+- Timing on its extraction is the same as before the ECO: setup -609.24 ps (TNS -256.8 ns), worst from
+  u_coalescer.rank_avail[2] into request_line[28]; hold -80.75 ps (TNS -8.2 ns).
+- Area: 32,769 um2 of cells and macros, 51% utilization; 190,320 instances besides fill (25,036 flops, 1,646 clock
+  gates, 627 clock buffers, 25,895 buffers and 43,150 timing repair buffers, delay chains among them).
+- The GDS was streamed with the platform's layer map, the two macro masters as black boxes (160 cells cleared for
+  the kit's layouts or as black boxes), 379 MB.
+- The whole stage took about 25 minutes.
+
+Project checks on gse-final-1
+-----------------------------
+
+Each was run by its make target with GSE_BUILD=build/gse-noeco (the clock report with the stage's SPEF):
+
+.. code-block:: text
+
+   scan-shift    SCAN SHIFT PASS 12 chains, 25036 flops, 2784 cycles
+   reset-sim     RESET SIM PASS 12 control outputs known after reset
+   cell-share    SLVT share 17.24% (31581 of 183231), limit 25.0%; utilization 50.69% of the 64651.2 um2 core
+   clock-report  core_clk: 24999 sinks, insertion max 509.7 ps, min 381.0 ps, mean 420.6 ps, skew 128.8 ps
+                 apb_clk: 52 sinks, insertion max 85.5 ps, skew 5.7 ps
+                 FAIL insertion 509.7 ps over 350 ps; FAIL skew 128.8 ps over 80 ps
+   clock-layers  FAIL: all 2,473 clock nets above the leaves have some wire below M6, 2,168 um in all against
+                 14,038 um on M6 and M7; 287 nets have more than 2 um below M6, 60 more than 5 um, the most
+                 10.9 um (clknet_leaf_34_clock_tap_west_north_1_output)
+
+The latest sinks of core_clk are the registers of write-combine entry line 40, in the column where global routing
+overflowed; the earliest are in the write path. The trunk lost its wide rule in global routing (GRT-0273), which the
+insertion figure includes. The wire below M6 on the clock nets is where the router reaches the buffers' pins, on M1,
+and where it steps around; the check allows none, so it fails.
