@@ -1,0 +1,53 @@
+First full sign-off run (gse-signoff-1)
+=======================================
+
+`signoff run signoff/gse.toml -D build=build/gse-noeco --record -j 12` judged gse-final-1 (the final stage on the
+detailed route gse-droute-1, ECO left out) with the configuration of commit b871344. Its checks, in the order they
+ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2
+   PASS  size         2 of 2
+   PASS  design       14 of 14
+   FAIL  structure    5 of 6     unread_input: 65 unread inputs not listed under [[allow]]
+   PASS  bench        16 of 16
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3
+   PASS  equiv        6 of 6     compared only with scan_en = 0
+   PASS  mutants      2 of 2     survivors 3, 17 and 20
+   FAIL  gatesim      0 of 24
+   FAIL  lvs          6 of 7     shorts: VSS to net19769, net18371 to net7447, net15521 to net2831, net18909 to net19767
+   PASS  placement    4 of 4
+   FAIL  drc          3 of 7     M6.S.1 (2), M6.W.2 (143), V1.S.2 (3), V7.M7.EN.1 (32), on 143 of 714 windows
+   PASS  rtl          7 of 7     529 of 78,394 compare points rest on 20,000 random cycles
+   PASS  grid         7 of 7
+
+The 65 unread inputs are all fields that the Interface specification has the engine ignore (sections "Descriptors"
+and "Registers"): reserved descriptor bits, the base's and the list's low bits, apb_paddr[1:0] and the write data
+beyond CTRL.HALT. Commit 2a7192a lists them under [[allow]] with those reasons, and `signoff run --only structure`
+on the same build then passed 7 of 7.
+
+Gate-level simulation
+---------------------
+
+All 12 runs pass from all ones and all 36 from the three random starts fail, on the synthesized netlist and on the
+final one alike. The first error of the gathers run is on the first line's data words:
+
+.. code-block:: text
+
+   ERROR at edge 132 (time 165000): line 0 of descriptor 0 (VL of 64 from 0008000000, stride 1b47c6e564)
+       word 0: 567523603161e0ca, expected d0d9b72247fd884a
+
+The RTL bench's own binary, run from the same random start (+verilator+rand+reset+2, seed 1, gathers, with the RTL
+assertions off, since one in the descriptor queue fires before reset has acted), gives the same wrong words. So the
+cause is a state that the RTL or the bench leaves undefined after reset, not synthesis or layout. It is not found
+yet.
+
+LVS and DRC
+-----------
+
+The four shorts are the detailed route's leftover violations on M6 beside a VSS strap (gse-droute-1), which the
+stopped ECO stage was to route again. Of the DRC rules, M6.S.1 sits at the same place. M6.W.2 and V7.M7.EN.1 are
+spread over the die; V7 carries only the power grid, so its vias between M5 and M8 are the first suspect. They are
+not traced yet.
