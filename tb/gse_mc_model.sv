@@ -116,7 +116,10 @@ module gse_mc_model
 
   // MEMORY ACCESS FOR THE BENCH
   function automatic burst_t peek(burst_addr_t burst);
-    return memory.exists(burst) ? memory[burst] : fill_burst(burst);
+    // Verilator evaluates both arms of a wide ?: and its read inserts the missing key, so exists() comes first
+    // in a branch of its own.
+    if (memory.exists(burst)) return memory[burst];
+    return fill_burst(burst);
   endfunction
 
   function automatic void poke(burst_addr_t burst, burst_t value);

@@ -87,7 +87,10 @@ package gse_ref_pkg;
 
     // MEMORY IMAGE
     function burst_t read_burst(burst_addr_t burst);
-      return image.exists(burst) ? image[burst] : fill_burst(burst);
+      // Verilator evaluates both arms of a wide ?: and its read inserts the missing key, so exists() comes first
+      // in a branch of its own.
+      if (image.exists(burst)) return image[burst];
+      return fill_burst(burst);
     endfunction
 
     function logic [71:0] read_word(logic [36:0] address);

@@ -145,6 +145,13 @@ module gse_tb;
     forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
   end
 
+  // The synchronized core reset needs three core_clk edges to reach the units, so design assertions start after them.
+  initial begin
+    $assertoff;
+    repeat (3) @(posedge core_clk);
+    #0 $asserton;
+  end
+
   // WATCHDOG
   always @(posedge core_clk) begin
     edge_count <= edge_count + 1;
