@@ -116,7 +116,7 @@ module gse_mc_model
 
   // MEMORY ACCESS FOR THE BENCH
   function automatic burst_t peek(burst_addr_t burst);
-    // Verilator evaluates both arms of a wide ?: and its read inserts the missing key, so exists() comes first
+    // A wide ?: has both arms evaluated in Verilator, and its read inserts the missing key, so exists() comes first
     // in a branch of its own.
     if (memory.exists(burst)) return memory[burst];
     return fill_burst(burst);

@@ -87,7 +87,7 @@ package gse_ref_pkg;
 
     // MEMORY IMAGE
     function burst_t read_burst(burst_addr_t burst);
-      // Verilator evaluates both arms of a wide ?: and its read inserts the missing key, so exists() comes first
+      // A wide ?: has both arms evaluated in Verilator, and its read inserts the missing key, so exists() comes first
       // in a branch of its own.
       if (image.exists(burst)) return image[burst];
       return fill_burst(burst);
