@@ -51,3 +51,22 @@ The four shorts are the detailed route's leftover violations on M6 beside a VSS 
 stopped ECO stage was to route again. Of the DRC rules, M6.S.1 sits at the same place. M6.W.2 and V7.M7.EN.1 are
 spread over the die; V7 carries only the power grid, so its vias between M5 and M8 are the first suspect. They are
 not traced yet.
+
+Later checks
+------------
+
+.. code-block:: text
+
+   FAIL  crossings    1 of 7     1,873 unlisted crossings; reset: u_apb_reset.chain[0]_reg feeds
+                                 u_apb_regs.apb_pready_reg besides stage 2; the four [[crossing]] entries match nothing
+   PASS  macros       11 of 11
+
+The [[crossing]] entries name the RTL's registers, and the final netlist's names end in _reg, so they match
+nothing there and every crossing of the APB interface stands unlisted. The reset failure is the scan chain: the APB
+reset synchronizer's first stage drives the scan input of apb_pready_reg, and a synchronizer's first stage must
+feed its second stage alone. The scan stitching has to leave synchronizer stages out of the chains, or at their
+ends; the stage does not yet.
+
+The bench fix of commits df13909 and 675aa0c was judged by `signoff run --only bench,gatesim,mutants,coverage` on the
+same build (run gse-signoff-bench-2; the first try, gse-signoff-bench-1, did not build, since Verilator read the new
+comments as pragmas): bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the same three survivors.

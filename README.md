@@ -6,20 +6,23 @@ DRAM row and 64-byte burst, issues column requests to a DDR5 controller, packs g
 lines and merges scattered words in a write-combine buffer. Every word in DRAM carries a SEC-DED (72,64) code. The
 block is one flat level, `gse`, on ASAP7 for the long-life grade at 800 MHz, with nine kit SRAM macros.
 
-![Placed layout](doc/figures/gse_placed.png)
+![Routed layout](doc/figures/gse_routed.png)
 
-*Placed layout of the second pass, run gse-place-6, drawn by flow/picture.py: the write-combine macros on the left
-facing east, the index buffer in the centre, and the metadata and assembly register files in two facing columns on
-the right. The first pass's layout after its tree (run gse-balance-3, 52% core) is in
-doc/figures/gse_after_tree.png. No routed picture exists yet.*
+*Routed layout of the third pass, run gse-final-1 (the final stage on the detailed route gse-droute-1, with the ECO
+stage left out), drawn by flow/picture.py with --wires: wires and power straps of the top cell, with the macros'
+outlines; the write-combine macros on the left, the index buffer in the centre, the metadata and assembly register
+files on the right. The placed layout of the second pass (run gse-place-6) is in doc/figures/gse_placed.png.*
 
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of commit
 b8e290a, the RTL freeze, which later commits leave unchanged (run rtl-freeze in runs/). Layout figures come from the
-third pass on the frozen RTL, at 40% starting utilization: placement with the flow of commit 8b24c19 (run
-gse-place-6), and the tree and its balancing with that of commit c426bbd (gse-balance-5). Global route figures come
-from the second pass (gse-groute-2 and 6). Items marked open are listed in `signoff/pending` or below.
+third pass on the frozen RTL, at 40% starting utilization: placement with the flow of commit 8b24c19 (gse-place-6),
+the tree and its balancing with that of c426bbd (gse-balance-5), global route with that of 98c2eb2 (gse-groute-8),
+detailed route with that of 522f7d8 (gse-droute-1), and the final stage with that of b871344 on the detailed route,
+the ECO stage left out (gse-final-1). The sign-off figures come from `signoff run signoff/gse.toml -D
+build=build/gse-noeco` on gse-final-1 with the configuration of commit b871344 (run gse-signoff-1). Items
+marked open are listed in `signoff/pending` or below.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
@@ -31,20 +34,19 @@ from the second pass (gse-groute-2 and 6). Items marked open are listed in `sign
 | column requests per kcycle | 1000 | 1000 | met | rtl-freeze, b8e290a |
 | write-combine merges per kcycle | 500 | 250 (LANES 2) | open | rtl-freeze, b8e290a |
 | read to dense line | at most 10 cycles | 10 cycles (reversed returns included) | met | rtl-freeze, b8e290a |
-| placed cells (taps aside) | about 50,000 (estimate) | 171,101 after the tree | missed | gse-balance-5, c426bbd |
-| clock insertion at SS, aged | at most 350 ps | 422.8 ps after balancing (placement estimate) | missed | gse-balance-5, c426bbd |
-| clock skew at SS, aged | at most 80 ps | 43.7 ps after balancing (placement estimate) | met at this stage | gse-balance-5, c426bbd |
-| setup at SS with aging, after the tree | at least -62 ps | -85.8 ps (TNS -2.3 ns) | missed | gse-balance-5, c426bbd |
-| hold at SS and FF, after the tree | 0 ps | -76.0 ps before hold repair | open | gse-balance-5, c426bbd |
-| SLVT share | at most 25% of cells | 18.48% | met | gse-balance-5, c426bbd |
-| utilization after the tree | | 49.2% | | gse-balance-5, c426bbd |
-| global route overflow, without hold delay cells | none before detailed route | none after 22 extra passes | met | gse-groute-2, 8b24c19 |
-| global route overflow, with hold delay cells | none before detailed route | 1,012 edges after 15 passes (567 on M6) | missed | gse-groute-6, 73ac77b |
-| scan shift, 12 chains | every chain flushes | 12 of 12 (25,036 flops) on the netlist after the tree | met before routing | gse-balance-4, 8b24c19 |
-| scan shift, chains ordered by leaf driver | every chain flushes | 12 of 12 on the ordered netlist with hold delay cells | met before routing | copy of gse-balance-5, 2bcf72e |
-| four-state reset, control outputs | none unknown | 12 of 12 known on the netlist after the tree | met before routing | gse-balance-4, 8b24c19 |
-| clock layers above the leaves | M6 and M7 only | not routed yet | open | |
-| routing, GDS, DRC, LVS, IR drop, power, full sign-off | SIGNOFF PASS | not reached | open | |
+| placed cells (fill and taps aside) | about 50,000 (estimate) | 183,231 routed | missed | gse-final-1, b871344 |
+| clock insertion at SS, aged | at most 350 ps | 509.7 ps routed and extracted (422.8 ps after balancing, placement estimate) | missed | gse-final-1, b871344 |
+| clock skew at SS, aged | at most 80 ps | 128.8 ps routed and extracted (43.7 ps after balancing) | missed | gse-final-1, b871344 |
+| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -85.8 ps after the tree; -609.2 ps routed (TNS -256.8 ns) | missed | gse-balance-5, c426bbd; gse-final-1, b871344 |
+| hold at SS and FF | 0 ps | -80.8 ps routed (TNS -8.2 ns), ECO not run | missed | gse-final-1, b871344 |
+| SLVT share | at most 25% of cells | 17.24% | met | gse-final-1, b871344 |
+| utilization, routed | | 50.69% of the core | | gse-final-1, b871344 |
+| global route overflow, third pass | none before detailed route | 1,041 edges after 2 x 15 passes (595 on M6), in one column | missed | gse-groute-8, 98c2eb2 |
+| detailed route violations | none | 8 after 15 passes (M6, beside a VSS strap) | missed | gse-droute-1, 522f7d8 |
+| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,036 flops, 2,784 cycles) | met | gse-final-1, b871344 |
+| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-1, b871344 |
+| clock layers above the leaves | M6 and M7 only | 2,473 nets, each with some wire below M6 (2,168 um in all, 14,038 um on M6 and M7) | missed | gse-final-1, b871344 |
+| full sign-off | SIGNOFF PASS | not signed off: structure, gatesim, LVS, DRC and crossings failed; timing, power, IR drop and routing had not ended when this was committed | missed | gse-signoff-1, b871344 |
 
 ## Status
 
@@ -53,41 +55,53 @@ report, a review finding or a failing test.
 
 Closed: the specification and plan (doc/), the two protocol models, the full RTL at LANES 2 with the review cases
 R1 to R21 tested, the self-checking bench with mutants and coverage (both in CI), the constraints by mode with the
-grade script, and the flow from synthesis through global route, with the project's scan shift, reset, clock,
-layer and cell-share checks and their self-tests.
+grade script, and the flow from synthesis to GDS, with the project's scan shift, reset, clock, layer and cell-share
+checks and their self-tests. The third pass reached a routed, filled database and a GDS, and the whole
+`signoff run` has run on it (gse-signoff-1).
 
 Open:
 
-- The design is not signed off, and `make signoff` has not reached GDS. No pass has been detail-routed, so the ECO,
-  fill, GDS and routed-picture steps and the whole `signoff run` have not run on this design. The third pass was
-  in its global route stage when these figures were written.
-- The first pass's core (52%) did not route. At 40% the second pass routed with no overflow (gse-groute-2), but hold
-  repair then needed about 30,000 delay cells, and with them in, the route kept 1,012 overflowed edges after 15
-  passes, most on M6, where the clock nets above the leaves and their via stacks crowd (runs/gse-groute.rst). On
-  that route's parasitics setup was -514.3 ps and hold -124.6 ps, far worse than the placement estimates that the
-  repairs were made on.
-- Hold fails at about 15,600 endpoints before the route, most of them scan inputs, by up to 76 ps at FF. A bare QN
-  to SI connection between flops on different leaf drivers cannot cover the clock derates, the hold uncertainty and
-  the repair margin. repair_timing -hold took about a second a buffer here, so the global route stage inserts delay
-  chains sized from each endpoint's slack, about 26,700 cells in the third pass. The stage now first orders each
-  scan chain by leaf driver, which on a copy of gse-balance-5 left 5,179 endpoints and 12,255 delay cells, with the
-  scan shift check passing on that netlist (runs/gse-balance.rst). No route has been run with the ordered chains.
-  Endpoints whose setup fails too are left, among them the mc_rank_avail, mc_rd_valid, mc_req_grant and
-  host_cpl_ready inputs.
-- Clock insertion misses the 350 ps cap: 422.8 ps after balancing in the third pass, on placement estimates that do
-  not see the trunk's 0.16 um wire. Ten tree variants were tried (runs/gse-clock-attempts.rst), and the best of
+- The design is not signed off. The whole `signoff run` (gse-signoff-1) had not ended when this was committed; of
+  its checks that had, structure, gatesim, LVS, DRC and crossings failed (runs/gse-signoff.rst), and each miss that
+  still stands is in `signoff/pending` with its figure. Timing, power, IR drop and routing were still running. The run judged the final stage on the detailed route with the
+  ECO stage left out (`make final-without-eco`), since the ECO stage did not finish in the time there was
+  (runs/gse-final.rst). `make signoff` from a clean checkout, which goes through the ECO stage, has not been run to
+  its end.
+- Global routing of the third pass kept 1,041 overflowed edges, all in one column around the write-combine entry
+  lines (gse-groute-8), and the pass was taken on to detailed routing regardless, to reach a first GDS. The stage
+  gives all clock nets M6 and M7, leaf nets too, which may be the cause; that is read from the congestion report,
+  not tested. Detailed routing converged to 8 violations on M6 beside a VSS strap (gse-droute-1), which the
+  sign-off's LVS reads as 4 shorts.
+- Timing on the routed and extracted database: setup -609.2 ps (TNS -256.8 ns), from rank_avail into request_line,
+  and hold -80.8 ps (TNS -8.2 ns). The ECO stage repaired slew, load and hold in 4 minutes, but its incremental
+  global route of the 22,046 nets around the moved cells ran 43 minutes on one thread without finishing and was
+  stopped (gse-eco-1). 19,905 pins break the slew or load limits before that repair, many at the outputs of hold
+  delay chains.
+- The kit deck's sampled DRC fails four rules that stock blocks do not break: M6.W.2 (143 markers of an M6 shape
+  over 640 nm tall), V7.M7.EN.1 (32), V1.S.2 (3) and M6.S.1 (2). The M6 and V7 markers may come from the power grid's
+  via stacks between M5 and M8; not yet traced.
+- Gate-level simulation failed in gse-signoff-1: every run from the three random starts failed and every run from
+  all ones passed, on both netlists, and the RTL bench failed the same way from a random start. The cause was in
+  the bench. Verilator evaluated both arms of a wide ?: on the memory models, and its read inserted each unwritten
+  burst with the array's default value, so the controller model and the reference model disagreed from a random
+  start, and from the usual zero start unwritten memory was checked against zeros. Commit df13909 fixes both
+  models' reads and starts the design assertions once the reset synchronizer has acted. With it, bench (16 of 16), coverage and
+  mutants pass again (gse-signoff-bench-2, commit 675aa0c); gatesim had not ended on it when this was committed.
+- Crossings fail on the final netlist: the [[crossing]] entries name the RTL's registers, which the netlist calls
+  *_reg, and a scan chain runs from the APB reset synchronizer's first stage into apb_pready_reg. The scan
+  stitching must leave synchronizer stages out of the chains.
+- Clock insertion misses the 350 ps cap: 509.7 ps routed and extracted (skew 128.8 ps, latest in write-combine entry
+  line 40, inside the overflowed column), 422.8 ps after balancing on placement estimates. Global routing dropped
+  the trunk's wide rule on clock_trunk_3_output (GRT-0273). Ten tree variants were tried (runs/gse-clock-attempts.rst), and the best of
   them is in the third pass. What limits it is the resistance of the trunk and H-tree, about 218 ps to the taps.
-- Setup after the tree misses by 85.8 ps (TNS -2.3 ns) with a setup repair bounded to 100 iterations. The worst
-  paths are register to register into request_line and out_waddr, already -38 ps at placement, and the enables of
-  the split clock gates, whose logic stays where the original gate was placed (runs/gse-setup-after-tree.rst).
 - The cell count is far above the estimate (123,198 synthesized cells at LANES 2, 145,310 at LANES 4; see
   runs/trial_synthesis.rst). LANES is set to 2, the nearest, so the gather element, dense line and merge rates are
   half of the goals in the locked limits, which assume LANES 4. The three goals are listed in `signoff/pending`.
 - Flat timing across a hierarchy does not apply: the block is flat.
 - Placement goes by wire length and congestion, because the timing-driven placer did not finish its first timing
   iteration on this netlist.
-- Detailed routing stops after 15 search-and-repair passes, to bound a first pass. Violations it leaves would stand
-  in the router's report and in the sign-off.
+- Detailed routing stops after 15 search-and-repair passes, to bound a first pass. The 8 violations it left stand in
+  the router's report and in the sign-off.
 - Three mutants survive (27 of 30 are caught, above the bar of 26): the merge's lane-hit flag and the recent-bank
   eviction change only the order of requests, which the specification leaves free, and one clock-gate enable changes
   only power. No port shows them, so no bench check was added.
