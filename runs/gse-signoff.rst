@@ -69,4 +69,8 @@ ends; the stage does not yet.
 
 The bench fix of commits df13909 and 675aa0c was judged by `signoff run --only bench,gatesim,mutants,coverage` on the
 same build (run gse-signoff-bench-2; the first try, gse-signoff-bench-1, did not build, since Verilator read the new
-comments as pragmas): bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the same three survivors.
+comments as pragmas): bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the same three survivors, and gatesim 24 of 24 runs on the
+synthesized and final netlists (its one failed item was the pending row for gatesim, which is now removed).
+
+In gse-signoff-1, power passed 4 of 4 (activity from a run without cell delays, macro power only as Liberty states
+it). Timing, IR drop and routing had not ended when these records were committed.

@@ -46,7 +46,7 @@ marked open are listed in `signoff/pending` or below.
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,036 flops, 2,784 cycles) | met | gse-final-1, b871344 |
 | four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-1, b871344 |
 | clock layers above the leaves | M6 and M7 only | 2,473 nets, each with some wire below M6 (2,168 um in all, 14,038 um on M6 and M7) | missed | gse-final-1, b871344 |
-| full sign-off | SIGNOFF PASS | not signed off: structure, gatesim, LVS, DRC and crossings failed; timing, power, IR drop and routing had not ended when this was committed | missed | gse-signoff-1, b871344 |
+| full sign-off | SIGNOFF PASS | not signed off: structure, gatesim (since fixed), LVS, DRC and crossings failed, power passed; timing, IR drop and routing had not ended when this was committed | missed | gse-signoff-1, b871344 |
 
 ## Status
 
@@ -62,8 +62,8 @@ checks and their self-tests. The third pass reached a routed, filled database an
 Open:
 
 - The design is not signed off. The whole `signoff run` (gse-signoff-1) had not ended when this was committed; of
-  its checks that had, structure, gatesim, LVS, DRC and crossings failed (runs/gse-signoff.rst), and each miss that
-  still stands is in `signoff/pending` with its figure. Timing, power, IR drop and routing were still running. The run judged the final stage on the detailed route with the
+  its checks that had, structure, gatesim, LVS, DRC and crossings failed and power passed (runs/gse-signoff.rst), and each
+  miss that still stands is in `signoff/pending` with its figure. Timing, IR drop and routing were still running. The run judged the final stage on the detailed route with the
   ECO stage left out (`make final-without-eco`), since the ECO stage did not finish in the time there was
   (runs/gse-final.rst). `make signoff` from a clean checkout, which goes through the ECO stage, has not been run to
   its end.
@@ -85,8 +85,8 @@ Open:
   the bench. Verilator evaluated both arms of a wide ?: on the memory models, and its read inserted each unwritten
   burst with the array's default value, so the controller model and the reference model disagreed from a random
   start, and from the usual zero start unwritten memory was checked against zeros. Commit df13909 fixes both
-  models' reads and starts the design assertions once the reset synchronizer has acted. With it, bench (16 of 16), coverage and
-  mutants pass again (gse-signoff-bench-2, commit 675aa0c); gatesim had not ended on it when this was committed.
+  models' reads and starts the design assertions once the reset synchronizer has acted. With it, bench (16 of 16), coverage,
+  mutants and gatesim (24 of 24 runs, both netlists) pass (gse-signoff-bench-2, commit 675aa0c).
 - Crossings fail on the final netlist: the [[crossing]] entries name the RTL's registers, which the netlist calls
   *_reg, and a scan chain runs from the APB reset synchronizer's first stage into apb_pready_reg. The scan
   stitching must leave synchronizer stages out of the chains.
