@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     set others 0
     foreach pin [$output getITerms] {
         if {[$pin isOutputSignal]} continue
-        if {[string match SDFH* [[[$pin getInst] getMaster] getName]]} { lappend registers $pin } else { incr others }
+        if {[regexp {^(SDFH|DFFHQN)} [[[$pin getInst] getMaster] getName]]} { lappend registers $pin } else { incr others }
     }
     if {![llength $registers] || !$others} continue
     set x 0.0
@@ -68,7 +68,7 @@ proc sink_groups {} {
     set groups {}
     foreach pin [get_pins -hierarchical */CLK] {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
         set clock [get_name [get_property $pin clocks]]
         dict lappend groups [list $clock [driver_of [sta::sta_to_db_pin $pin]]] [get_property $pin arrival_max_rise]
     }

@@ -211,7 +211,7 @@ foreach inst [$block getInsts] {
     if {![string match clkbuf*clock_tap_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     foreach pin [$output getITerms] {
-        if {[string match SDFH* [[[$pin getInst] getMaster] getName]]} { lappend leaf_buffers $inst; break }
+        if {[regexp {^(SDFH|DFFHQN)} [[[$pin getInst] getMaster] getName]]} { lappend leaf_buffers $inst; break }
     }
 }
 set count 0

@@ -144,6 +144,18 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
 }
 detailed_placement
 global_connect
+
+# SLEW AND LOAD REPAIR
+# Legalisation moves hold cells away from their endpoints in crowded rows, and the weak delay cells then drove up to
+# 797 ps of slew on global-route parasitics (run gse-groute-8). Repaired only after detailed routing, 19,905 slew and
+# load violators took 5,051 buffers, whose 22,046 nets the ECO stage's incremental global route had not rerouted after
+# 43 minutes (run gse-eco-1). They are therefore repaired here, on placement parasitics, before any wire is laid.
+estimate_parasitics -placement
+set start [clock seconds]
+repair_design
+puts "repair_design before routing took [expr {[clock seconds] - $start}] s"
+detailed_placement
+global_connect
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min

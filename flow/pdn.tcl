@@ -18,8 +18,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack's default V6 arrays stand 34 nm apart, and the kit's deck wants 45.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stack's default V6 arrays stand 34 nm apart, and the kit's deck wants 45. Its M6 and M7 pieces are as tall as
+# the via arrays: M6 may be at most 640 nm tall across its direction (M6.W.2), and a V7 array a row longer than the
+# V6 array below it leaves its end cuts without M7 enclosure (V7.M7.EN.1); both were met in run gse-signoff-1 with
+# arrays of 20 and 21 rows. Six rows keep M6 at 422 nm and give V5, V6 and V7 the same rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
@@ -27,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name macros -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 pdngen
 
