@@ -69,6 +69,7 @@ stage = "layout"
 reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
 
 # CROSSINGS
+# Registers go by their names in the final netlist, where synthesis calls them NAME_reg.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
@@ -77,24 +78,24 @@ reason = "asynchronous reset inputs, each into its own synchronizer chain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request"]
+from = ["u_apb_regs.request_reg"]
 stages = 3
 reason = "APB request toggle into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.acknowledge"]
+from = ["u_apb_regs.acknowledge_reg"]
 stages = 2
 reason = "core acknowledge toggle into apb_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.held_word", "u_apb_regs.held_write", "u_apb_regs.held_halt"]
+from = ["u_apb_regs.held_word[*]_reg", "u_apb_regs.held_write_reg", "u_apb_regs.held_halt_reg"]
 reason = "access held in apb_clk until the synchronized request has been acknowledged"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+from = ["u_apb_regs.response_data[*]_reg", "u_apb_regs.response_error_reg"]
 reason = "answer held in core_clk until the synchronized acknowledge has been seen"
 
 # PORT BUDGETS OUTSIDE THE SPECIFICATION'S TABLE
