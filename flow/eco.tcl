@@ -46,7 +46,18 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violation
     puts "eco: hold repair stopped at its buffer limit"
 }
 puts "eco: hold repair took [expr {[clock seconds] - $start}] s"
+# Legalisation moves only new and resized cells: the others are locked around it. Unlocked, it moved cells by up to
+# 21 um and left 22,046 nets to route again (run gse-eco-1).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 set changed {}
 foreach inst [$block getInsts] {
