@@ -138,3 +138,39 @@ spacing markers to VSS, three shorts between signal nets and one short to VSS. W
 (M2 335,572, M3 681,182, M4 668,020, M5 396,240, M6 281,636, M7 97,975), 2,579,617 vias. check_antennas found
 nothing, as it must with a technology LEF that has no antenna rules. The global route's 1,041 overflowed edges did
 not stop the router from converging.
+
+A correction to the reading of gse-groute-8
+-------------------------------------------
+
+The reading above, that set_routing_layers -clock holds the leaf nets to M6 and M7 too, is wrong. OpenROAD's
+global router applies the clock layer range only to nets for which its isNonLeafClock test holds (a clock net that
+clocks no register directly), in GlobalRouter::getNetLayerRange; leaf nets take the signal range. The column's
+overflow therefore does not come from the leaf nets.
+
+Global route of the fourth pass (gse-groute-9)
+----------------------------------------------
+
+The fourth pass reran the flow from the power grid with commit 1bd3f58: power-grid stacks between M5 and M8 of six
+rows (for the DRC markers of gse-signoff-1), synchronizer stages other than the last kept off the scan chains (for
+the crossings failure), and repair_design in the groute stage after the hold chains, on placement parasitics.
+
+- Placement (gse-place-7): 176,463 instances, 30,635 um2, 47%; setup -67.6 ps (TNS -0.5 ns) and hold +9.1 ps on
+  placement parasitics.
+- Tree and balancing (gse-cts-10, gse-balance-6): latest group 409.8 ps for core_clk and 100.2 ps for apb_clk on
+  placement parasitics, 4,038 balancing buffers in three rounds; setup -125.7 ps (TNS -3.8 ns) at SS, hold
+  -88.1 ps before the hold chains. 184,442 instances, 32,502 um2.
+- Hold chains: 5,309 endpoints took 12,397 delay cells in the first round, 120 and 15 more in the next two; 25
+  functional endpoints were left for lack of setup slack (hold -59.0 ps, TNS -0.8 ns on placement parasitics).
+- repair_design before routing: 1,112 slew violators, 913 cells resized and 1,898 buffers in 1,108 nets, in 84 s.
+- Global route: one round of 15 extra passes in 30.5 minutes (44 minutes with pin access); the trunk kept its
+  wide rule this time. 620 overflowed edges remain (M6 292, M4 177, M2 126, M5 13, M3 11, M7 1), 566 congested
+  gcells, 557 of them horizontal, now in x 136 to 185 um and y 100 to 207 um. M6's derated capacity rose by 0.6%
+  with the shorter stacks, so the stacks were not the cause either.
+- Timing on global-route parasitics: setup -493.3 ps (TNS -132.0 ns) at SS with the test ports low, from
+  u_coalescer.g_entry[27].u_entry.burst[30] into request_line; hold -53.4 ps (TNS -0.6 ns), led by the
+  mc_rank_avail inputs at FF. Slew is still over the limit at many repair buffers' inputs (wire*/A up to 764 ps),
+  which the placement estimate did not show.
+- 198,671 instances, 33,626 um2, 52% utilization.
+
+The stage went on to detailed routing with this overflow, as in the third pass, to reach a routed database and a
+whole sign-off run in the session's time.

@@ -38,3 +38,7 @@ gse-groute-8,2026-12-20,98c2eb2,groute (chains ordered; 15 overflow passes twice
 gse-droute-1,2026-12-20,522f7d8,droute (15 passes),,,,,8,,
 gse-eco-1,2026-12-20,1099823,eco (stopped in the incremental global route of 22046 nets),-609.2,-256810,-80.8,,,,
 gse-final-1,2026-12-20,b871344,final on gse-droute-1 without the ECO,-609.2,-256810,-80.8,,8,32769,190320
+gse-place-7,2026-12-20,1bd3f58,place,-67.6,-513,9.1,,,30635,176463
+gse-cts-10,2026-12-20,1bd3f58,cts,,,,,,,
+gse-balance-6,2026-12-20,1bd3f58,balance,-125.7,-3815,-88.1,,,32502,184442
+gse-groute-9,2026-12-20,1bd3f58,groute (15 overflow passes),-493.3,-131966,-53.4,620,,33626,198671
