@@ -73,4 +73,38 @@ comments as pragmas): bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with the s
 synthesized and final netlists (its one failed item was the pending row for gatesim, which is now removed).
 
 In gse-signoff-1, power passed 4 of 4 (activity from a run without cell delays, macro power only as Liberty states
-it). Timing, IR drop and routing had not ended when these records were committed.
+it). Timing, IR drop and routing had not ended when that run was stopped at the end of its session.
+
+Timing, IR drop and routing of gse-final-1 (gse-signoff-2)
+----------------------------------------------------------
+
+`signoff run signoff/gse.toml -D build=build/gse-noeco --only timing,ir,routing -j 6`, with the configuration of
+commit 1ca74a6, judged the same build. The timing checks' per-pin audit runs one mode and corner at a time on one
+thread; shift at SS took about 50 minutes of it and func at SS about as long, so the timing group took 2 h 49 min.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3
+   FAIL  electrical   1 of 13    slew at SS 19,754 pins over (worst hold_delay_9155/Y 806 ps, limit 100);
+                                 load 151 pins over (hold_delay_9155/Y 41.7 fF, limit 23.0); TT and FF likewise
+   FAIL  slack        28 of 36   setup func SS -609.2 ps (2,509 endpoints, 254 ns in all), rank_avail[2] into
+                                 request_line[28]; setup func TT -172.1 ps (29 endpoints); hold SS -91.8 ps
+                                 (34 endpoints), TT -77.9 ps (113), FF -79.8 ps (342), mc_rd_valid into
+                                 u_read_path.port_valid_reg, both modes
+   PASS  corners      11 of 11
+   PASS  exceptions   3 of 3
+   FAIL  clocks       14 of 16   clock slew at TT 127.0 ps (limit 60) at u_write_path.mc_wr_valid_reg/CLK,
+                                 23 of 25,036 pins, both modes
+   PASS  constrained  19 of 19   apb_rst_n and core_rst_n timed by set_max_delay alone
+   PASS  sdc          23 of 23
+   FAIL  ir           1 of 2     VDD drop 3.55% (limit 3%), 24.9 mV at u_assembly.u_bank1.u_ram (261.2, 148.7),
+                                 static, from the 15 M9 pin shapes of each supply
+
+The routing group had not ended after 3 h 15 min when the run was stopped: the fourth pass's detailed route,
+running beside it, had been killed by the kernel for want of memory (30.5 GB for the router and 8.3 GB for the
+sign-off run's own process, of 47 GB), and the router needed the machine. Routing is therefore not judged on
+gse-final-1.
+
+The IR drop miss is at an assembly register file, which draws its supply through the macro grid's M5 straps and
+their stacks to the M8 mesh. The fourth pass cuts those stacks from 20 to 6 rows of cuts for the DRC rules, which
+raises their resistance; its drop is not measured yet.

@@ -42,3 +42,4 @@ gse-place-7,2026-12-20,1bd3f58,place,-67.6,-513,9.1,,,30635,176463
 gse-cts-10,2026-12-20,1bd3f58,cts,,,,,,,
 gse-balance-6,2026-12-20,1bd3f58,balance,-125.7,-3815,-88.1,,,32502,184442
 gse-groute-9,2026-12-20,1bd3f58,groute (15 overflow passes),-493.3,-131966,-53.4,620,,33626,198671
+gse-signoff-2,2026-12-20,1ca74a6,sign-off timing ir routing on gse-final-1 (routing stopped),-609.2,-254000,-91.8,,,,
