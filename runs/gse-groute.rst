@@ -174,3 +174,16 @@ the crossings failure), and repair_design in the groute stage after the hold cha
 
 The stage went on to detailed routing with this overflow, as in the third pass, to reach a routed database and a
 whole sign-off run in the session's time.
+
+Detailed route of the fourth pass (gse-droute-2, gse-droute-3)
+---------------------------------------------------------------
+
+gse-droute-2 routed gse-groute-9 with the stage of commit 1bd3f58 at 14 threads. The kernel killed it for want of
+memory in its fifth pass (68 violations left), 72 minutes in: the router held 30.5 GB, and a sign-off run on the
+third pass, beside it, 8.3 GB in its own process and more in its tools, of the machine's 47 GB. The sign-off run
+was stopped, and the stage was run again alone.
+
+gse-droute-3, the same stage alone, converged to no violations in 65 minutes (peak 33.5 GB). Violations by pass:
+69,027, 15,693, 14,203, 377, 68, 42, 20, 19, 19 and none after the tenth. Wire length 2,657,339 um (M2 354,337,
+M3 704,497, M4 713,834, M5 431,481, M6 340,126, M7 113,062), 2,611,881 vias. The 620 overflowed edges of the global
+route did not keep the router from a clean result.

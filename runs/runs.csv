@@ -43,3 +43,5 @@ gse-cts-10,2026-12-20,1bd3f58,cts,,,,,,,
 gse-balance-6,2026-12-20,1bd3f58,balance,-125.7,-3815,-88.1,,,32502,184442
 gse-groute-9,2026-12-20,1bd3f58,groute (15 overflow passes),-493.3,-131966,-53.4,620,,33626,198671
 gse-signoff-2,2026-12-20,1ca74a6,sign-off timing ir routing on gse-final-1 (routing stopped),-609.2,-254000,-91.8,,,,
+gse-droute-2,2026-12-21,1bd3f58,droute (killed for want of memory in pass 5),,,,,68,,
+gse-droute-3,2026-12-21,1bd3f58,droute (10 passes),,,,,0,,
