@@ -8,21 +8,24 @@ block is one flat level, `gse`, on ASAP7 for the long-life grade at 800 MHz, wit
 
 ![Routed layout](doc/figures/gse_routed.png)
 
-*Routed layout of the third pass, run gse-final-1 (the final stage on the detailed route gse-droute-1, with the ECO
-stage left out), drawn by flow/picture.py with --wires: wires and power straps of the top cell, with the macros'
-outlines; the write-combine macros on the left, the index buffer in the centre, the metadata and assembly register
-files on the right. The placed layout of the second pass (run gse-place-6) is in doc/figures/gse_placed.png.*
+*Routed layout of the fourth pass, run gse-final-2 (the final stage of commit b871344 on the detailed route
+gse-droute-3 of the flow of commit 1bd3f58, with the ECO stage left out), drawn by flow/picture.py with --wires:
+wires and power straps of the top cell, with the macros' outlines; the write-combine macros on the left, the index
+buffer in the centre, the metadata and assembly register files on the right. The placed layout of the second pass
+(run gse-place-6) is in doc/figures/gse_placed.png.*
 
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of commit
 b8e290a, the RTL freeze, which later commits leave unchanged (run rtl-freeze in runs/). Layout figures come from the
-third pass on the frozen RTL, at 40% starting utilization: placement with the flow of commit 8b24c19 (gse-place-6),
-the tree and its balancing with that of c426bbd (gse-balance-5), global route with that of 98c2eb2 (gse-groute-8),
-detailed route with that of 522f7d8 (gse-droute-1), and the final stage with that of b871344 on the detailed route,
-the ECO stage left out (gse-final-1). The sign-off figures come from `signoff run signoff/gse.toml -D
-build=build/gse-noeco` on gse-final-1 with the configuration of commit b871344 (run gse-signoff-1). Items
-marked open are listed in `signoff/pending` or below.
+fourth pass on the frozen RTL, at 40% starting utilization, with the flow of commit 1bd3f58 from the power grid on:
+placement gse-place-7, the tree and its balancing gse-cts-10 and gse-balance-6, global route gse-groute-9, detailed
+route gse-droute-3, and the final stage on the detailed route with the ECO stage left out (gse-final-2, `make
+final-without-eco`). Where the fourth pass has no figure yet, the third pass's stands, named by its run (gse-final-1
+and the sign-off runs gse-signoff-1 and gse-signoff-2 on it). gse-signoff-3 is `signoff run signoff/gse.toml -D
+build=build/gse-noeco --only drc,lvs,crossings,structure,placement,grid,macros,equiv,ir` on gse-final-2 with the
+configuration of commit 0bf91ac. The project's checks on gse-final-2 ran with the scripts of commit 6656013 and the
+gate-level models of the commit after it. Items marked open are listed in `signoff/pending` or below.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
@@ -34,19 +37,22 @@ marked open are listed in `signoff/pending` or below.
 | column requests per kcycle | 1000 | 1000 | met | rtl-freeze, b8e290a |
 | write-combine merges per kcycle | 500 | 250 (LANES 2) | open | rtl-freeze, b8e290a |
 | read to dense line | at most 10 cycles | 10 cycles (reversed returns included) | met | rtl-freeze, b8e290a |
-| placed cells (fill and taps aside) | about 50,000 (estimate) | 183,231 routed | missed | gse-final-1, b871344 |
-| clock insertion at SS, aged | at most 350 ps | 509.7 ps routed and extracted (422.8 ps after balancing, placement estimate) | missed | gse-final-1, b871344 |
-| clock skew at SS, aged | at most 80 ps | 128.8 ps routed and extracted (43.7 ps after balancing) | missed | gse-final-1, b871344 |
-| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -85.8 ps after the tree; -609.2 ps routed (TNS -256.8 ns) | missed | gse-balance-5, c426bbd; gse-final-1, b871344 |
-| hold at SS and FF | 0 ps | -80.8 ps routed (TNS -8.2 ns), ECO not run | missed | gse-final-1, b871344 |
-| SLVT share | at most 25% of cells | 17.24% | met | gse-final-1, b871344 |
-| utilization, routed | | 50.69% of the core | | gse-final-1, b871344 |
-| global route overflow, third pass | none before detailed route | 1,041 edges after 2 x 15 passes (595 on M6), in one column | missed | gse-groute-8, 98c2eb2 |
-| detailed route violations | none | 8 after 15 passes (M6, beside a VSS strap) | missed | gse-droute-1, 522f7d8 |
-| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,036 flops, 2,784 cycles) | met | gse-final-1, b871344 |
-| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-1, b871344 |
-| clock layers above the leaves | M6 and M7 only | 2,473 nets, each with some wire below M6 (2,168 um in all, 14,038 um on M6 and M7) | missed | gse-final-1, b871344 |
-| full sign-off | SIGNOFF PASS | not signed off: structure, gatesim (since fixed), LVS, DRC and crossings failed, power passed; timing, IR drop and routing had not ended when this was committed | missed | gse-signoff-1, b871344 |
+| placed cells (fill and taps aside) | about 50,000 (estimate) | 191,591 routed | missed | gse-final-2, 1bd3f58 |
+| clock insertion at SS, aged | at most 350 ps | 447.8 ps routed and extracted (409.8 ps after balancing, placement estimate) | missed | gse-final-2, 1bd3f58 |
+| clock skew at SS, aged | at most 80 ps | 67.4 ps routed and extracted | met | gse-final-2, 1bd3f58 |
+| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -125.7 ps after the tree; -660.9 ps routed (TNS -276.7 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-6, gse-final-2, 1bd3f58; gse-signoff-2 |
+| hold at SS and FF | 0 ps | -71.1 ps routed (TNS -0.86 ns, final-stage report), ECO not run; sign-off -91.8 ps on the third pass | missed | gse-final-2, 1bd3f58; gse-signoff-2 |
+| SLVT share | at most 25% of cells | 19.86% | met | gse-final-2, 1bd3f58 |
+| utilization, routed | | 52.01% of the core | | gse-final-2, 1bd3f58 |
+| global route overflow | none before detailed route | 620 edges after 15 passes (292 on M6), in x 136 to 185 um | missed | gse-groute-9, 1bd3f58 |
+| detailed route violations | none | none after 10 passes | met | gse-droute-3, 1bd3f58 |
+| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,028 flops, 2,783 cycles) | met | gse-final-2, 1bd3f58 |
+| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-2, 1bd3f58 |
+| clock layers above the leaves | M6 and M7 only | 4,451 nets, each with some wire below M6 | missed | gse-final-2, 1bd3f58 |
+| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | met | gse-signoff-3, gse-final-2 |
+| crossings | every crossing listed and of its scheme | 6 of 7: the two-stage APB reset synchronizer's first stage feeds a port reset | missed | gse-signoff-3, gse-final-2 |
+| IR drop, static | at most 3% | 3.55% on VDD at an assembly register file (third pass) | missed | gse-signoff-2, gse-final-1 |
+| full sign-off | SIGNOFF PASS | not signed off; no single run has judged every group of one build (see Status) | missed | gse-signoff-1, 2, 3 |
 
 ## Status
 
@@ -56,52 +62,68 @@ report, a review finding or a failing test.
 Closed: the specification and plan (doc/), the two protocol models, the full RTL at LANES 2 with the review cases
 R1 to R21 tested, the self-checking bench with mutants and coverage (both in CI), the constraints by mode with the
 grade script, and the flow from synthesis to GDS, with the project's scan shift, reset, clock, layer and cell-share
-checks and their self-tests. The third pass reached a routed, filled database and a GDS, and the whole
-`signoff run` has run on it (gse-signoff-1).
+checks and their self-tests. The third and fourth passes reached routed, filled databases and GDS; the fourth
+routed with no violations and is LVS-clean.
 
 Open:
 
-- The design is not signed off. The whole `signoff run` (gse-signoff-1) had not ended when this was committed; of
-  its checks that had, structure, gatesim, LVS, DRC and crossings failed and power passed (runs/gse-signoff.rst), and each
-  miss that still stands is in `signoff/pending` with its figure. Timing, IR drop and routing were still running. The run judged the final stage on the detailed route with the
-  ECO stage left out (`make final-without-eco`), since the ECO stage did not finish in the time there was
-  (runs/gse-final.rst). `make signoff` from a clean checkout, which goes through the ECO stage, has not been run to
-  its end.
-- Global routing of the third pass kept 1,041 overflowed edges, all in one column around the write-combine entry
-  lines (gse-groute-8), and the pass was taken on to detailed routing regardless, to reach a first GDS. The stage
-  gives all clock nets M6 and M7, leaf nets too, which may be the cause; that is read from the congestion report,
-  not tested. Detailed routing converged to 8 violations on M6 beside a VSS strap (gse-droute-1), which the
-  sign-off's LVS reads as 4 shorts.
-- Timing on the routed and extracted database: setup -609.2 ps (TNS -256.8 ns), from rank_avail into request_line,
-  and hold -80.8 ps (TNS -8.2 ns). The ECO stage repaired slew, load and hold in 4 minutes, but its incremental
-  global route of the 22,046 nets around the moved cells ran 43 minutes on one thread without finishing and was
-  stopped (gse-eco-1). 19,905 pins break the slew or load limits before that repair, many at the outputs of hold
-  delay chains.
-- The kit deck's sampled DRC fails four rules that stock blocks do not break: M6.W.2 (143 markers of an M6 shape
-  over 640 nm tall), V7.M7.EN.1 (32), V1.S.2 (3) and M6.S.1 (2). The M6 and V7 markers may come from the power grid's
-  via stacks between M5 and M8; not yet traced.
-- Gate-level simulation failed in gse-signoff-1: every run from the three random starts failed and every run from
-  all ones passed, on both netlists, and the RTL bench failed the same way from a random start. The cause was in
-  the bench. Verilator evaluated both arms of a wide ?: on the memory models, and its read inserted each unwritten
-  burst with the array's default value, so the controller model and the reference model disagreed from a random
-  start, and from the usual zero start unwritten memory was checked against zeros. Commit df13909 fixes both
-  models' reads and starts the design assertions once the reset synchronizer has acted. With it, bench (16 of 16), coverage,
-  mutants and gatesim (24 of 24 runs, both netlists) pass (gse-signoff-bench-2, commit 675aa0c).
-- Crossings fail on the final netlist: the [[crossing]] entries name the RTL's registers, which the netlist calls
-  *_reg, and a scan chain runs from the APB reset synchronizer's first stage into apb_pready_reg. The scan
-  stitching must leave synchronizer stages out of the chains.
-- Clock insertion misses the 350 ps cap: 509.7 ps routed and extracted (skew 128.8 ps, latest in write-combine entry
-  line 40, inside the overflowed column), 422.8 ps after balancing on placement estimates. Global routing dropped
-  the trunk's wide rule on clock_trunk_3_output (GRT-0273). Ten tree variants were tried (runs/gse-clock-attempts.rst), and the best of
-  them is in the third pass. What limits it is the resistance of the trunk and H-tree, about 218 ps to the taps.
+- The design is not signed off, and no single `signoff run` has yet judged every group on one build. On the third
+  pass (gse-final-1), gse-signoff-1 ran every group but timing, IR drop and routing to an end, and gse-signoff-2
+  then judged timing (slack, electrical and clock slew failed) and IR drop (failed, 3.55%); its routing group was
+  stopped unfinished when the fourth pass's detailed route needed the memory (runs/gse-signoff.rst). On the fourth
+  pass (gse-final-2), gse-signoff-3 judged structure, equiv, grid, placement, macros and LVS (all pass) and
+  crossings (fails, below); its DRC and IR results are given in runs/gse-signoff.rst as far as they had ended when
+  this was committed. The timing group alone takes close to three hours on this design, since its per-pin audit
+  runs one mode and corner at a time on one thread, so a whole run is about four hours. Every miss that stands is
+  in `signoff/pending` with its figure.
+- The ECO stage has not run to its end on any pass: in the third its incremental global route of 22,046 nets was
+  stopped after 43 minutes (gse-eco-1), and in the fourth it was not started, for the session's time, after the
+  detailed route had to run twice (the first try was killed for want of memory beside a sign-off run). Both passes
+  were judged on the final stage over the detailed route (`make final-without-eco`), so `make signoff` from a
+  clean checkout, which goes through the ECO stage, has not been run to its end. The ECO stage now locks the cells
+  it leaves unchanged around legalisation (commit 6656013), which is not yet tried.
+- Global routing of the fourth pass kept 620 overflowed edges (292 on M6), almost all horizontal, in x 136 to 185 um
+  and y 100 to 207 um (gse-groute-9), down from 1,041 in the third pass; detailed routing was started regardless
+  and converged to no violations (gse-droute-3). The earlier reading, that the clock layers held the leaf nets to
+  M6 and M7, was wrong: OpenROAD's global router applies them only to nets above the leaves.
+- Timing, routed, of the fourth pass by the final stage's own report on its extraction: setup -660.9 ps (TNS
+  -276.7 ns) at SS, from a coalescer entry's burst register into request_line, and hold -71.1 ps (TNS -0.86 ns,
+  from -8.2 ns in the third pass) at host and controller inputs. Many pins still break the slew limit at the
+  inputs of repair buffers (up to 961 ps), which the placement estimate used by the repair before routing did not
+  show. The sign-off's timing on the third pass: setup -609.2 ps, hold -91.8 ps, 19,754 slew violators, and clock
+  slew at TT of 127 ps at 23 clock pins (gse-signoff-2).
+- The kit deck's sampled DRC on the third pass failed M6.W.2 (143 windows), V7.M7.EN.1 (32), V1.S.2 (3) and M6.S.1
+  (2). M6.W.2 and V7.M7.EN.1 came from the power grid's stacks between M5 and M8, whose M6 pieces were 1.5 um tall
+  (640 nm allowed) and whose V7 arrays had a row more than the V6 arrays below; the fourth pass builds them with
+  six rows. M6.S.1 sat at the third pass's leftover routing violations, which the fourth pass does not have.
+- IR drop on the third pass: 3.55% on VDD at the assembly register file u_assembly.u_bank1.u_ram, against 3%
+  (gse-signoff-2). The fourth pass's shorter stacks have fewer cuts; wider macro-grid straps, with more columns of
+  cuts, are the next step.
+- Crossings fail on the fourth pass for one reason: the APB reset synchronizer has two stages (the plan's two for
+  apb_clk), and gse_reset_sync takes the early port reset from the second-last stage, which with two stages is the
+  first; u_apb_reset.chain[0] therefore feeds apb_pready_reg besides stage 2. This is an RTL flaw found by the
+  sign-off, and the RTL change it calls for (the early port reset from the last stage and the domain reset from
+  one flop after it) is not yet made. The scan chain that also ran out of that stage in the third pass is gone:
+  synchronizer stages other than the last stay plain flops off the chains. The crossing entries now name the
+  netlist's registers, and the other six items pass.
+- Gate-level simulation failed in gse-signoff-1 from random starts because of the bench, not the design (Verilator
+  evaluated both arms of a wide ?: on the memory models); commit df13909 fixed it, and bench (16 of 16), coverage,
+  mutants and gatesim (24 of 24 runs, both netlists) pass (gse-signoff-bench-2, commit 675aa0c). Gatesim has not
+  been run on the fourth pass.
+- Clock insertion misses the 350 ps cap: 447.8 ps routed and extracted on the fourth pass, with skew 67.4 ps, which
+  meets its 80 ps (gse-final-2); 509.7 ps and 128.8 ps on the third. Ten tree variants were tried
+  (runs/gse-clock-attempts.rst), and the best of them is in the flow. What limits it is the resistance of the
+  trunk and H-tree, about 218 ps to the taps.
+- The clock-layer check fails: each of the 4,451 clock nets above the leaves has some wire below M6, mostly where
+  the router reaches the buffers' M1 pins (gse-final-2).
 - The cell count is far above the estimate (123,198 synthesized cells at LANES 2, 145,310 at LANES 4; see
   runs/trial_synthesis.rst). LANES is set to 2, the nearest, so the gather element, dense line and merge rates are
   half of the goals in the locked limits, which assume LANES 4. The three goals are listed in `signoff/pending`.
 - Flat timing across a hierarchy does not apply: the block is flat.
 - Placement goes by wire length and congestion, because the timing-driven placer did not finish its first timing
   iteration on this netlist.
-- Detailed routing stops after 15 search-and-repair passes, to bound a first pass. The 8 violations it left stand in
-  the router's report and in the sign-off.
+- Detailed routing stops after 15 search-and-repair passes, to bound a pass. The third pass left 8 violations; the
+  fourth converged after 10 passes.
 - Three mutants survive (27 of 30 are caught, above the bar of 26): the merge's lane-hit flag and the recent-bank
   eviction change only the order of requests, which the specification leaves free, and one clock-gate enable changes
   only power. No port shows them, so no bench check was added.
