@@ -57,3 +57,32 @@ The latest sinks of core_clk are the registers of write-combine entry line 40, i
 overflowed; the earliest are in the write path. The trunk lost its wide rule in global routing (GRT-0273), which the
 insertion figure includes. The wire below M6 on the clock nets is where the router reaches the buffers' pins, on M1,
 and where it steps around; the check allows none, so it fails.
+
+gse-final-2 (the fourth pass's final stage on the detailed route, ECO left out)
+-------------------------------------------------------------------------------
+
+`make final-without-eco` ran the final stage of commit b871344 on gse-droute-3 (flow of commit 1bd3f58), in
+build/gse-noeco. The ECO stage was not started: the detailed route had run twice (gse-droute-2 was killed for want
+of memory), and an ECO and a second final stage would not have left time for any sign-off run in the session.
+
+- Fill: 1,057,958 filler cells. check_power_grid found every shape of VDD and VSS connected.
+- 198,671 instances before fill (7,080 taps), 33,626 um2 of cells, 52.01% of the 64,651 um2 core.
+- Timing on the stage's own extraction: setup -660.9 ps (TNS -276.7 ns) at SS with the test ports low, from
+  u_coalescer.g_entry[27].u_entry.burst[30] into request_line[12]; hold -71.1 ps (TNS -0.86 ns), led by the inputs
+  host_cpl_ready, host_wr_valid and mc_rank_avail at FF. 16,656 pins over the slew or load limits, the worst at
+  repair buffers' inputs (fanout47646/A 961 ps).
+- The project's checks, with the scripts of commit 6656013:
+
+  .. code-block:: text
+
+     FAIL clock_report: core_clk insertion 447.8 ps over 350 ps   (skew 67.4 ps; apb_clk 91.8 ps, skew 5.2 ps)
+     FAIL clock_layers: 4451 nets with wire off M6 M7 or without wire
+     PASS slvt_share    19.86% (38,047 of 191,582 cells); utilization 52.01%
+     SCAN SHIFT PASS    12 chains, 25,028 flops, 2,783 cycles
+     RESET SIM PASS     12 control outputs known after reset
+
+  The scan shift and reset simulation first stopped on cells without a model: the synchronizer stages are now
+  plain DFFHQN flops, and a repair step had sized one of them to x2. The commit after 6656013 adds their models, and the
+  two runs above are with them.
+- The latest core_clk sinks are the write-combine entry locks (u_wcb.entry_locked[*], 447.8 ps); the earliest
+  are in the write path (380.4 ps).
