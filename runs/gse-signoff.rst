@@ -108,3 +108,32 @@ gse-final-1.
 The IR drop miss is at an assembly register file, which draws its supply through the macro grid's M5 straps and
 their stacks to the M8 mesh. The fourth pass cuts those stacks from 20 to 6 rows of cuts for the DRC rules, which
 raises their resistance; its drop is not measured yet.
+
+Sign-off of the fourth pass, in part (gse-signoff-3)
+----------------------------------------------------
+
+`signoff run signoff/gse.toml -D build=build/gse-noeco --only
+drc,lvs,crossings,structure,placement,grid,macros,equiv,ir -j 10`, with the configuration of commit 0bf91ac (the
+crossing entries by netlist names) and the open items of the commit before the README update, judged gse-final-2.
+The timing group was left out, since it takes close to three hours here and would not have ended in the session.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7     65 listed unread inputs
+   PASS  equiv        6 of 6     compared only with scan_en = 0
+   PASS  grid         7 of 7
+   OPEN  crossings    6 of 7     reset/core_rst_n: u_apb_reset.chain[0]_reg, stage 1 of 2, feeds
+                                 u_apb_regs.apb_pready_reg besides u_apb_reset.chain[1]_reg
+   PASS  placement    4 of 4
+   FAIL  lvs          7 of 8     only the pending row for the shorts failed: nothing fails under it any more
+   PASS  macros       11 of 11
+   FAIL  drc          3 of 7     V1.S.2, 1 marker at (212.97, 157.31) in 143 of 714 windows; the pending rows for
+                                 M6.W.2, V7.M7.EN.1 and M6.S.1 failed because nothing fails under them any more
+
+The rows under which nothing failed are removed. The crossings failure is not the scan chain (which no longer
+runs out of any synchronizer stage but the last): gse_reset_sync takes the early port reset from stage STAGES-2,
+which for the two-stage APB reset synchronizer is its first stage, so the first stage feeds logic beside its
+second stage. That is an RTL flaw; the RTL is frozen, and this report is the reason for the change that it calls
+for, which is not yet made.
+
+IR drop needs the power analysis first; it had not ended when these records were committed.

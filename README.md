@@ -50,6 +50,7 @@ gate-level models of the commit after it. Items marked open are listed in `signo
 | four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-2, 1bd3f58 |
 | clock layers above the leaves | M6 and M7 only | 4,451 nets, each with some wire below M6 | missed | gse-final-2, 1bd3f58 |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | met | gse-signoff-3, gse-final-2 |
+| DRC, kit deck, sampled | clean | 1 marker of V1.S.2 in 143 windows | missed | gse-signoff-3, gse-final-2 |
 | crossings | every crossing listed and of its scheme | 6 of 7: the two-stage APB reset synchronizer's first stage feeds a port reset | missed | gse-signoff-3, gse-final-2 |
 | IR drop, static | at most 3% | 3.55% on VDD at an assembly register file (third pass) | missed | gse-signoff-2, gse-final-1 |
 | full sign-off | SIGNOFF PASS | not signed off; no single run has judged every group of one build (see Status) | missed | gse-signoff-1, 2, 3 |
@@ -72,8 +73,7 @@ Open:
   then judged timing (slack, electrical and clock slew failed) and IR drop (failed, 3.55%); its routing group was
   stopped unfinished when the fourth pass's detailed route needed the memory (runs/gse-signoff.rst). On the fourth
   pass (gse-final-2), gse-signoff-3 judged structure, equiv, grid, placement, macros and LVS (all pass) and
-  crossings (fails, below); its DRC and IR results are given in runs/gse-signoff.rst as far as they had ended when
-  this was committed. The timing group alone takes close to three hours on this design, since its per-pin audit
+  crossings (fails, below) and DRC (one marker of one rule); its IR drop had not ended when this was committed. The timing group alone takes close to three hours on this design, since its per-pin audit
   runs one mode and corner at a time on one thread, so a whole run is about four hours. Every miss that stands is
   in `signoff/pending` with its figure.
 - The ECO stage has not run to its end on any pass: in the third its incremental global route of 22,046 nets was
@@ -92,10 +92,11 @@ Open:
   inputs of repair buffers (up to 961 ps), which the placement estimate used by the repair before routing did not
   show. The sign-off's timing on the third pass: setup -609.2 ps, hold -91.8 ps, 19,754 slew violators, and clock
   slew at TT of 127 ps at 23 clock pins (gse-signoff-2).
-- The kit deck's sampled DRC on the third pass failed M6.W.2 (143 windows), V7.M7.EN.1 (32), V1.S.2 (3) and M6.S.1
-  (2). M6.W.2 and V7.M7.EN.1 came from the power grid's stacks between M5 and M8, whose M6 pieces were 1.5 um tall
-  (640 nm allowed) and whose V7 arrays had a row more than the V6 arrays below; the fourth pass builds them with
-  six rows. M6.S.1 sat at the third pass's leftover routing violations, which the fourth pass does not have.
+- The kit deck's sampled DRC (143 of the die's 714 windows) on the fourth pass fails one rule, V1.S.2, with one
+  marker at (212.97, 157.31), not yet traced (gse-signoff-3). The third pass had also failed M6.W.2, V7.M7.EN.1 and
+  M6.S.1: the first two came from the power grid's stacks between M5 and M8, whose M6 pieces were 1.5 um tall (640
+  nm allowed) and whose V7 arrays had a row more than the V6 arrays below, and the fourth pass's stacks of six rows
+  removed them; M6.S.1 sat at the third pass's leftover routing violations.
 - IR drop on the third pass: 3.55% on VDD at the assembly register file u_assembly.u_bank1.u_ram, against 3%
   (gse-signoff-2). The fourth pass's shorter stacks have fewer cuts; wider macro-grid straps, with more columns of
   cuts, are the next step.
