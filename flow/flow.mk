@@ -83,7 +83,8 @@ ci-flow: $(GSE_BUILD)/global_place.odb
 check-floorplan: $(GSE_BUILD)/global_place.odb
 	CHECK_ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# The check must fail on a database with a write-combine macro turned to face the die edge.
+# The check must fail on a database with a write-combine macro turned to face the die edge, and on one with a plain
+# flop that is no synchronizer stage.
 check-floorplan-selftest: $(GSE_BUILD)/global_place.odb
 	@if CHECK_ODB=$< CHECK_EDIT=tests/cases/floorplan_wcb_facing_west.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl \
 	    > $(GSE_BUILD)/logs/check_floorplan_selftest.log 2>&1; then \
@@ -91,3 +92,10 @@ check-floorplan-selftest: $(GSE_BUILD)/global_place.odb
 	@grep -q "FAIL macro orientation" $(GSE_BUILD)/logs/check_floorplan_selftest.log || \
 	    (echo "check_floorplan failed for another reason"; tail -20 $(GSE_BUILD)/logs/check_floorplan_selftest.log; exit 1)
 	@echo "check_floorplan rejects the bad case"
+	@if CHECK_ODB=$< CHECK_EDIT=tests/cases/floorplan_plain_flop.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	    > $(GSE_BUILD)/logs/check_floorplan_plain_flop.log 2>&1; then \
+	    echo "check_floorplan passed a plain flop that is no synchronizer stage"; exit 1; fi
+	@grep -q "plain_flop_case is a DFFHQNx1_ASAP7_75t_L, not a scan flop, and no synchronizer stage" \
+	    $(GSE_BUILD)/logs/check_floorplan_plain_flop.log || \
+	    (echo "check_floorplan failed for another reason"; tail -20 $(GSE_BUILD)/logs/check_floorplan_plain_flop.log; exit 1)
+	@echo "check_floorplan rejects a plain flop outside the synchronizers"

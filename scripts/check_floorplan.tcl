@@ -241,6 +241,21 @@ proc first_stage {flop} {
     }
     return 0
 }
+# Synchronizer stages other than the last stay plain flops off the chains (flow/scan.tcl). A flop without scan passes
+# only as such a stage: a chain register of gse_sync or gse_reset_sync with a later stage beside it.
+set sync_stage_pattern {^(.+)\.chain\\\[(\d+)\\\]_reg$}
+set last_sync_stage {}
+foreach inst [$block getInsts] {
+    if {[regexp $sync_stage_pattern [$inst getName] -> sync stage]} {
+        if {![dict exists $last_sync_stage $sync] || [dict get $last_sync_stage $sync] < $stage} {
+            dict set last_sync_stage $sync $stage
+        }
+    }
+}
+proc sync_stage {flop} {
+    if {![regexp $::sync_stage_pattern [$flop getName] -> sync stage]} { return 0 }
+    return [expr {$stage < [dict get $::last_sync_stage $sync]}]
+}
 proc loads {net} {
     set found {}
     foreach pin [$net getITerms] {
@@ -267,7 +282,9 @@ set problems {}
 set registers {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match DFF* $master]} { lappend problems "[$inst getName] is a $master, not a scan flop" }
+    if {[string match DFF* $master] && ![sync_stage $inst]} {
+        lappend problems "[$inst getName] is a $master, not a scan flop, and no synchronizer stage"
+    }
     if {[string match SDFH* $master]} { lappend registers $inst }
 }
 set stitched [expr {[llength $registers] && [[lindex $registers 0] getPlacementStatus] ne "NONE"}]
