@@ -136,4 +136,13 @@ which for the two-stage APB reset synchronizer is its first stage, so the first 
 second stage. That is an RTL flaw; the RTL is frozen, and this report is the reason for the change that it calls
 for, which is not yet made.
 
-IR drop needs the power analysis first; it had not ended when these records were committed.
+IR drop ended last, after 31 minutes:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2     VDD 6.62% (46.3 mV) at u_assembly.u_bank0.u_ram (261.2, 105.5);
+                                 VSS 4.22% (29.6 mV) at u_assembly.u_bank3.u_ram (321.7, 148.3); limit 3%
+
+The verdict line was SIGNOFF FAIL, for drc and lvs (the three and one pending rows under which nothing failed; they
+are removed) with crossings and ir open. The drop rose from 3.55% on the third pass: the stacks between M5 and M8
+that feed the register files' macro grid now have 6 rows of cuts instead of 20.

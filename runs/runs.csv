@@ -46,4 +46,4 @@ gse-signoff-2,2026-12-20,1ca74a6,sign-off timing ir routing on gse-final-1 (rout
 gse-droute-2,2026-12-21,1bd3f58,droute (killed for want of memory in pass 5),,,,,68,,
 gse-droute-3,2026-12-21,1bd3f58,droute (10 passes),,,,,0,,
 gse-final-2,2026-12-21,1bd3f58,final on gse-droute-3 without the ECO,-660.9,-276748,-71.1,,0,33626,198671
-gse-signoff-3,2026-12-21,0bf91ac,sign-off in part on gse-final-2 (drc lvs crossings structure placement grid macros equiv),,,,,1,,
+gse-signoff-3,2026-12-21,0bf91ac,sign-off in part on gse-final-2 (drc lvs crossings structure placement grid macros equiv ir),,,,,1,,

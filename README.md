@@ -52,7 +52,7 @@ gate-level models of the commit after it. Items marked open are listed in `signo
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | met | gse-signoff-3, gse-final-2 |
 | DRC, kit deck, sampled | clean | 1 marker of V1.S.2 in 143 windows | missed | gse-signoff-3, gse-final-2 |
 | crossings | every crossing listed and of its scheme | 6 of 7: the two-stage APB reset synchronizer's first stage feeds a port reset | missed | gse-signoff-3, gse-final-2 |
-| IR drop, static | at most 3% | 3.55% on VDD at an assembly register file (third pass) | missed | gse-signoff-2, gse-final-1 |
+| IR drop, static | at most 3% | VDD 6.62%, VSS 4.22%, at the assembly register files (3.55% on VDD in the third pass) | missed | gse-signoff-3, gse-final-2; gse-signoff-2 |
 | full sign-off | SIGNOFF PASS | not signed off; no single run has judged every group of one build (see Status) | missed | gse-signoff-1, 2, 3 |
 
 ## Status
@@ -73,7 +73,7 @@ Open:
   then judged timing (slack, electrical and clock slew failed) and IR drop (failed, 3.55%); its routing group was
   stopped unfinished when the fourth pass's detailed route needed the memory (runs/gse-signoff.rst). On the fourth
   pass (gse-final-2), gse-signoff-3 judged structure, equiv, grid, placement, macros and LVS (all pass) and
-  crossings (fails, below) and DRC (one marker of one rule); its IR drop had not ended when this was committed. The timing group alone takes close to three hours on this design, since its per-pin audit
+  crossings (fails, below), DRC (one marker of one rule) and IR drop (fails, below). The timing group alone takes close to three hours on this design, since its per-pin audit
   runs one mode and corner at a time on one thread, so a whole run is about four hours. Every miss that stands is
   in `signoff/pending` with its figure.
 - The ECO stage has not run to its end on any pass: in the third its incremental global route of 22,046 nets was
@@ -97,9 +97,11 @@ Open:
   M6.S.1: the first two came from the power grid's stacks between M5 and M8, whose M6 pieces were 1.5 um tall (640
   nm allowed) and whose V7 arrays had a row more than the V6 arrays below, and the fourth pass's stacks of six rows
   removed them; M6.S.1 sat at the third pass's leftover routing violations.
-- IR drop on the third pass: 3.55% on VDD at the assembly register file u_assembly.u_bank1.u_ram, against 3%
-  (gse-signoff-2). The fourth pass's shorter stacks have fewer cuts; wider macro-grid straps, with more columns of
-  cuts, are the next step.
+- IR drop fails, and the fourth pass made it worse: VDD 6.62% and VSS 4.22% against 3%, at the assembly register
+  files (gse-signoff-3), from 3.55% on VDD in the third pass (gse-signoff-2). The register files draw their supply
+  through the macro grid's M5 straps and their stacks to the M8 mesh, and the fourth pass cut those stacks from 20
+  to 6 rows of cuts to meet M6.W.2 and V7.M7.EN.1. Wider macro-grid straps, with more columns of cuts, and 8 rows
+  (the most that keeps M6 under 640 nm) are the next step.
 - Crossings fail on the fourth pass for one reason: the APB reset synchronizer has two stages (the plan's two for
   apb_clk), and gse_reset_sync takes the early port reset from the second-last stage, which with two stages is the
   first; u_apb_reset.chain[0] therefore feeds apb_pready_reg besides stage 2. This is an RTL flaw found by the
