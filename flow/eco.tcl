@@ -76,10 +76,18 @@ foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-if {[dict size $changed]} {
-    set_thread_count 14
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 15
+# The detailed router's incremental mode, on the routed database with the changed nets' wires removed, stopped in its
+# first pass with DRT-1231 (run gse-eco-3): the scan enable pin of an unchanged, unmoved flop had no access point
+# inside the router's worker box. So the detailed route runs afresh, as in the routing stage, on the global route's
+# guides of every net: all signal wires are removed first. The supply nets' special wires stay.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+set_thread_count 14
+set start [clock seconds]
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -drc_report_iter_step 5 -droute_end_iter 15
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 global_connect
 
 write_db $build/eco.odb

@@ -139,3 +139,24 @@ locked around legalisation.
   where gse-eco-1's had not ended after 43 minutes.
 - Detailed routing of the ECO was started and then stopped for the session's time, so the ECO's timing and
   violations were not measured.
+
+ECO stage on the fifth pass, incremental route (gse-eco-3, failed)
+-----------------------------------------------------------------
+
+`make eco` with the ECO stage of commit 497b594 ran on gse-droute-4 in build/gse, beside nothing else. Up to its
+detailed route it repeated gse-eco-2 exactly: 3,297 slew buffers (repair_design, 48 s), 597 hold buffers at the
+cap (118 s), 4,957 cells legalised with the rest locked, and 8,805 nets rerouted globally. The detailed router,
+in its incremental mode on the routed database, stopped 20% into its first pass, 2 min 20 s in, with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_wcb.g_entry_line\[53\].line\[3\]_reg/SE does not have access point
+
+Pin access itself had ended with no pin lacking access points (``#stdCellPinNoAp = 0``). A run of the same script
+up to legalisation (deterministic: the same buffer counts and the same 8,805 nets), which then printed the flop
+and its neighbours, showed the flop unchanged and unmoved (SDFHx1 at (139.428, 170.100), R0), its scan enable net
+unchanged, and one new buffer two cells to its right in the same row (wire47864 at 140.994). The router raises
+DRT-1231 when none of a pin's access points lies inside the box of the worker that routes the pin's net, so the
+failure lies in the incremental worker's box, not in the placement. The stage now removes all signal wires after
+the incremental global route and runs the detailed route afresh on the guides, as the routing stage does
+(gse-eco-4).

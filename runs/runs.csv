@@ -56,3 +56,4 @@ gse-droute-4,2026-12-21,40560e8,droute (15 passes),,,,,1,,
 gse-final-3,2026-12-21,40560e8,final on gse-droute-4 without the ECO,-511.9,-491430,-85.8,,1,33168,187667
 gse-signoff-4,2026-12-21,7f5483a,sign-off in part on gse-final-3 (drc lvs crossings structure placement grid macros equiv ir),,,,,2,,
 gse-eco-2,2026-12-21,d1380d1,eco (stopped in detailed route; timing not measured),,,,,,,
+gse-eco-3,2026-12-21,497b594,eco (incremental detailed route failed: DRT-1231 in its first pass),,,,,,,
