@@ -160,3 +160,56 @@ DRT-1231 when none of a pin's access points lies inside the box of the worker th
 failure lies in the incremental worker's box, not in the placement. The stage now removes all signal wires after
 the incremental global route and runs the detailed route afresh on the guides, as the routing stage does
 (gse-eco-4).
+
+ECO stage on the fifth pass, routed afresh (gse-eco-4)
+-----------------------------------------------------
+
+`make eco` with the ECO stage of commit e002f3f, on gse-droute-4, as the first stage of `make signoff`. The repair
+and the incremental global route repeated gse-eco-3. All signal wires were then removed and the detailed router ran
+from the guides, 15 passes (0 to 14) in 4,728 s, with a peak of 40.5 GB. For the first 35 minutes it shared the machine with
+three small OpenROAD runs of 2 threads each, so its time is longer than a run alone would take.
+
+.. code-block:: text
+
+   pass         0       1       2       3    4    5    6    7    8 to 10   11 to 14
+   violations   68,654  16,120  13,818  478  91   43   43   18   16         13
+
+The 13 markers that remain are all in one spot, 1.3 um square, at (148.5 to 149.7, 125.2 to 126.8) um: the M4 pin
+edge of the index buffer's ring SRAM (u_index_fetch.u_ring.u_ram), where gse-droute-4 left its one marker, and an M6
+supply strap beside it. They are 7 metal spacing and 3 end-of-line markers on M4 and M6, and 3 shorts on M6, one
+of them between the hold buffer net hold_delay_8321_output and VSS. The pin edge and the strap need to move apart in
+the next pass, either with a routing halo along that edge or with the strap kept off the pin column.
+
+Final stage after the ECO (gse-final-4)
+---------------------------------------
+
+`make final` on gse-eco-4 (commit e002f3f), as the second stage of `make signoff`. The GDS was written. Timing is
+the final stage's own report on its extraction, and the checks are the project's, both run by `make signoff`.
+
+.. code-block:: text
+
+   FAIL clock_report: core_clk insertion 716.6 ps over 350 ps
+   FAIL clock_report: core_clk skew 157.4 ps over 80 ps        (apb_clk 84.0 ps, skew 4.8 ps)
+   FAIL clock_layers: 3120 nets with wire off M6 M7 or without wire
+   PASS slvt_share    18.88% (36,175 of 191,561 cells); utilization 51.78%
+   SCAN SHIFT PASS    12 chains, 25,031 flops, 2,783 cycles
+   RESET SIM PASS     12 control outputs known after reset
+
+=========================  ==========================  ====================
+figure                     gse-final-3 (no ECO)        gse-final-4
+=========================  ==========================  ====================
+setup at SS, WNS           -511.9 ps                   -477.2 ps
+setup at SS, TNS           -491.4 ns                   -406.3 ns
+hold, WNS                  -85.8 ps                    -66.5 ps
+hold, TNS                  -49.6 ns                    -40.6 ns
+pins over the slew limit   17,447                      3,657 (worst 637.1 ps)
+router markers             1                           13
+standard cells             187,667                     191,561
+utilization                51.30%                      51.78%
+=========================  ==========================  ====================
+
+The ECO's slew repair ran on the parasitics of gse-droute-4, and the nets it changed were then routed anew, so
+3,657 pins are still over 100 ps. The worst setup path is unchanged in kind, from a coalescer entry's burst
+register into request_line. The worst hold paths run from u_read_path.decoded_data into u_wcb.rmw_pipe_data and
+u_index_fetch.capture_data across the die, where the skew of the tree adds to them. The hold repair stopped at its
+cap of 597 buffers.

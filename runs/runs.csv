@@ -57,3 +57,5 @@ gse-final-3,2026-12-21,40560e8,final on gse-droute-4 without the ECO,-511.9,-491
 gse-signoff-4,2026-12-21,7f5483a,sign-off in part on gse-final-3 (drc lvs crossings structure placement grid macros equiv ir),,,,,2,,
 gse-eco-2,2026-12-21,d1380d1,eco (stopped in detailed route; timing not measured),,,,,,,
 gse-eco-3,2026-12-21,497b594,eco (incremental detailed route failed: DRT-1231 in its first pass),,,,,,,
+gse-eco-4,2026-12-21,e002f3f,eco (detailed route afresh: 15 passes),,,,,13,,
+gse-final-4,2026-12-21,e002f3f,final on gse-eco-4,-477.2,-406305,-66.5,,13,33478,191561
