@@ -8,8 +8,8 @@ block is one flat level, `gse`, on ASAP7 for the long-life grade at 800 MHz, wit
 
 ![Routed layout](doc/figures/gse_routed.png)
 
-*Routed layout of the fifth pass, run gse-final-3 (the final stage of commit 40560e8 on the detailed route
-gse-droute-4, with the ECO stage left out), drawn by flow/picture.py with --wires: wires and power straps of the top
+*Routed layout of the fifth pass, run gse-final-4 (the final stage of commit e002f3f on gse-eco-4, the ECO stage's
+route of gse-droute-4), drawn by flow/picture.py with --wires: wires and power straps of the top
 cell, with the macros' outlines; the write-combine macros on the left, the index buffer in the centre, the metadata
 and assembly register files on the right. The placed layout of the second pass (run gse-place-6) is in
 doc/figures/gse_placed.png.*
@@ -20,8 +20,8 @@ Function figures come from `signoff run --only lock,design,bench,mutants,coverag
 60c8c00, the frozen RTL with the reset synchronizer change (run rtl-change-1 in runs/rtl_freeze.rst). Layout
 figures come from the fifth pass, on that RTL, at 40% starting utilization: placement gse-place-8, the tree and its
 balancing gse-cts-11 and gse-balance-7 (flow of commit 6152047), global route gse-groute-11, detailed route
-gse-droute-4 and the final stage on the detailed route with the ECO stage left out (gse-final-3, `make
-final-without-eco`, flow of commit 40560e8), and from gse-signoff-4, `signoff run signoff/gse.toml -D
+gse-droute-4, the ECO stage gse-eco-4 and the final stage gse-final-4 (flow of commit e002f3f, both run by `make
+signoff`), and, for the groups not yet judged on gse-final-4, from gse-signoff-4, `signoff run signoff/gse.toml -D
 build=build/gse-noeco --only drc,lvs,crossings,structure,placement,grid,macros,equiv,ir` on gse-final-3 with the
 configuration of commit 0bf91ac and the open items of commit 7f5483a. The sign-off's timing group has not been run on the fourth or fifth pass, so its
 figures are the third pass's (gse-signoff-2 on gse-final-1). Items marked open are listed in `signoff/pending` or
@@ -37,23 +37,23 @@ below.
 | column requests per kcycle | 1000 | 1000 | met | rtl-change-1, 60c8c00 |
 | write-combine merges per kcycle | 500 | 250 (LANES 2) | open | rtl-change-1, 60c8c00 |
 | read to dense line | at most 10 cycles | 10 cycles (reversed returns included) | met | rtl-change-1, 60c8c00 |
-| placed cells (fill and taps aside) | about 50,000 (estimate) | 187,667 routed | missed | gse-final-3, 40560e8 |
-| clock insertion at SS, aged | at most 350 ps | 716.8 ps routed and extracted, trunk at the default width (447.8 ps with the wide trunk in gse-final-2) | missed | gse-final-3, 40560e8 |
-| clock skew at SS, aged | at most 80 ps | 158.3 ps routed and extracted (67.4 ps in gse-final-2) | missed | gse-final-3, 40560e8 |
-| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -182.2 ps after the tree; -511.9 ps routed (TNS -491.4 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-7, gse-final-3, 40560e8; gse-signoff-2 |
-| hold at SS and FF | 0 ps | -85.8 ps routed (TNS -49.6 ns, final-stage report), ECO not run; sign-off -91.8 ps on the third pass | missed | gse-final-3, 40560e8; gse-signoff-2 |
-| SLVT share | at most 25% of cells | 18.50% | met | gse-final-3, 40560e8 |
-| utilization, routed | | 51.30% of the core | | gse-final-3, 40560e8 |
+| placed cells (fill and taps aside) | about 50,000 (estimate) | 191,561 routed | missed | gse-final-4, e002f3f |
+| clock insertion at SS, aged | at most 350 ps | 716.6 ps routed and extracted, trunk at the default width (447.8 ps with the wide trunk in gse-final-2) | missed | gse-final-4, e002f3f |
+| clock skew at SS, aged | at most 80 ps | 157.4 ps routed and extracted (67.4 ps in gse-final-2) | missed | gse-final-4, e002f3f |
+| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -182.2 ps after the tree; -477.2 ps routed after the ECO (TNS -406.3 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-7; gse-final-4, e002f3f; gse-signoff-2 |
+| hold at SS and FF | 0 ps | -66.5 ps routed after the ECO (TNS -40.6 ns, final-stage report); sign-off -91.8 ps on the third pass | missed | gse-final-4, e002f3f; gse-signoff-2 |
+| SLVT share | at most 25% of cells | 18.88% | met | gse-final-4, e002f3f |
+| utilization, routed | | 51.78% of the core | | gse-final-4, e002f3f |
 | global route overflow | none before detailed route | 611 edges after 15 passes (358 on M6), in x 95 to 182 um | missed | gse-groute-11, 40560e8 |
-| detailed route violations | none | 1 M4 spacing marker at the index buffer's pin edge after 15 passes | missed | gse-droute-4, 40560e8 |
-| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles) | met | gse-final-3, 40560e8 |
-| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-3, 40560e8 |
-| clock layers above the leaves | M6 and M7 only | 3,120 nets, each with some wire below M6 | missed | gse-final-3, 40560e8 |
+| detailed route violations | none | 13 markers (7 spacing, 3 end-of-line, 3 shorts on M4 and M6) in one 1.3 um spot at the index buffer's pin edge after the ECO's 15 passes | missed | gse-eco-4, e002f3f |
+| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles) | met | gse-final-4, e002f3f |
+| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-4, e002f3f |
+| clock layers above the leaves | M6 and M7 only | 3,120 nets, each with some wire below M6 | missed | gse-final-4, e002f3f |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | met | gse-signoff-4, gse-final-3 |
 | DRC, kit deck, sampled | clean | 2 markers of V1.S.2 in 143 windows, no other rule | missed | gse-signoff-4, gse-final-3 |
 | crossings | every crossing listed and of its scheme | all pass (the pending row for the former miss is removed) | met | gse-signoff-4, gse-final-3 |
 | IR drop, static | at most 3% | VDD 1.47% (10.3 mV), VSS 1.50% (10.5 mV), fed at the M9 pins (6.62% and 4.22% on the fourth pass's sparser grid) | met | gse-signoff-4, gse-final-3 |
-| full sign-off | SIGNOFF PASS | not signed off; no single run has judged every group of one build (see Status) | missed | gse-signoff-1 to 4 |
+| full sign-off | SIGNOFF PASS | not signed off; no run had judged every group of one build by this commit, and gse-signoff-5, the whole run of `make signoff` on gse-final-4, had not ended (see Status) | missed | gse-signoff-1 to 5 |
 
 ## Status
 
@@ -76,12 +76,11 @@ Open:
   half. On the third pass (gse-final-1), gse-signoff-1 and gse-signoff-2 judged every group but routing; on the
   fourth (gse-final-2), gse-signoff-3 judged the physical groups; on the fifth (gse-final-3), gse-signoff-4 judged
   the same groups (runs/gse-signoff.rst). Every miss that stands is in `signoff/pending` with its figure.
-- The ECO stage has not run to its end on any pass (the `eco_stage` row), so `make signoff` from a clean checkout,
-  which goes through it, has not run to its end either. Its incremental global route in the third pass ran the
-  router's 50 default congestion passes at every call; the stage now holds them at two and locks the cells it
-  leaves unchanged around legalisation. Tried on the fifth pass (gse-eco-2), it added 3,297 slew buffers and 597
-  hold buffers (its cap), moved only those cells and rerouted 8,805 nets globally in under three minutes, and was
-  stopped in its detailed route for the session's time.
+- The ECO stage ran to its end for the first time on the fifth pass (gse-eco-4), as part of `make signoff`. Its
+  incremental detailed route had stopped with DRT-1231 on a pin of an unchanged flop (gse-eco-3), so the stage now
+  removes every signal wire after the incremental global route and routes afresh from the guides, which takes 79
+  minutes. It left 13 router markers at one SRAM pin edge, and 3,657 pins still over the slew limit, because the
+  nets that its slew repair changed were routed anew after it (runs/gse-final.rst).
 - The clock tree regressed in the fifth pass: insertion 716.8 ps and skew 158.3 ps (gse-final-3), against 447.8 ps
   and 67.4 ps in the fourth. The global router took the trunk's 0.16 um rule off one net at a time and restarted its
   15 congestion passes after each, about 20 minutes a round (gse-groute-10), so the fifth pass took the rule off
