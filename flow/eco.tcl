@@ -34,6 +34,15 @@ foreach inst [$block getInsts] {
 }
 # The router's congestion passes run again at every call that leaves overflow, 50 unless set: the incremental route
 # of gse-eco-1 had not ended after 43 minutes. They are held at two, and the detailed router takes what is left.
+# The trunk and H-tree nets keep their non-default rule for the detailed router only, as in the global routing
+# stage: the global router would demote them one at a time and start its passes again after each.
+set ndr_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend ndr_nets $net $rule
+    $net setNonDefaultRule NULL
+}
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
 # Setup repair stalled on the gate copies' enable nets in the balance stage, so this pass repairs slew, load and
 # hold only. Hold repair may cost setup slack, as before routing.
@@ -76,6 +85,8 @@ foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+foreach {net rule} $ndr_nets { $net setNonDefaultRule $rule }
+puts "eco: non-default rule put back on [expr {[llength $ndr_nets] / 2}] clock nets for detailed routing"
 # The detailed router's incremental mode, on the routed database with the changed nets' wires removed, stopped in its
 # first pass with DRT-1231 (run gse-eco-3): the scan enable pin of an unchanged, unmoved flop had no access point
 # inside the router's worker box. So the detailed route runs afresh, as in the routing stage, on the global route's

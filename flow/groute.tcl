@@ -163,15 +163,20 @@ report_tns -min
 # CLOCK RULES
 # The router demotes a congested net with a non-default rule only after its congestion passes, and then starts them
 # all again: in run gse-groute-10 it demoted clock_trunk_2_output and clock_trunk_3_output, at about 20 minutes a
-# round, and was on its third round when it was stopped. The trunk and H-tree nets are therefore routed at the
-# default width, on M6 and M7 like every clock net above the leaves.
-set ndr_nets 0
+# round, and was on its third round when it was stopped. Routed at the default width instead (gse-groute-11), the
+# trunk and H-tree took the clock insertion from 447.8 ps (gse-final-2, wide trunk) to 716.6 ps (gse-final-4). The
+# global router therefore routes the trunk and H-tree nets with their rule taken off, on M6 and M7 like every clock
+# net above the leaves, and the rule is put back on each of them right after it, so that the detailed router draws
+# them at 0.16 um with double spacing on the guides it was given. The rule's demotion inside the global router
+# never reaches the database, so the detailed router reads only what is set here.
+set ndr_nets {}
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend ndr_nets $net $rule
     $net setNonDefaultRule NULL
-    incr ndr_nets
 }
-puts "non-default rule taken off $ndr_nets clock nets"
+puts "non-default rule taken off [expr {[llength $ndr_nets] / 2}] clock nets for global routing"
 
 # LAYERS
 routing_layers
@@ -188,6 +193,9 @@ pin_access
 global_route -congestion_report_file $reports/groute_congestion.rpt -congestion_iterations 15 -allow_congestion \
     -critical_nets_percentage 10 -verbose
 puts "global route took [expr {[clock seconds] - $start}] s"
+foreach {net rule} $ndr_nets { $net setNonDefaultRule $rule }
+puts "non-default rule put back on [expr {[llength $ndr_nets] / 2}] clock nets for detailed routing:\
+    [join [lmap {net rule} $ndr_nets { $net getName }] {, }]"
 
 # Slew repair on the global route's own parasitics reroutes every net it changes, and in run gse-groute-11 it had
 # not reported its first tenth of the nets after 16 minutes (85 s for all of them on placement parasitics). What
