@@ -248,3 +248,28 @@ and 1, so the fifteenth pass ended with one left:
 That is an M4 wire 61 nm long against the index buffer SRAM's left edge, where its pins are. Wire length
 2,524,199 um (M2 339,523, M3 686,669, M4 679,317, M5 403,933, M6 308,587, M7 106,168), 2,558,916 vias, against
 2,657,339 um in gse-droute-3. No antenna violations.
+
+Sixth pass, rebuilt from synthesis (gse-place-9 to gse-groute-12)
+------------------------------------------------------------------
+
+The machine was replaced and the build folder lost, so the sixth pass runs `make final` from synthesis on commit
+30fc5d0: the fifth pass's flow, with the index buffer SRAM's straps moved off its pin edge and the trunk's rule
+put back for the detailed router (see the ECO record in runs/gse-final.rst). Synthesis gave 123,204 cells.
+
+- Placement (gse-place-9): setup -41.3 ps (TNS -0.28 ns) and hold +9.1 ps at ideal clocks, 173,606 cells,
+  30,324 um2 (47%); gse-place-8 read -127.6 ps on the same RTL and flow before the power grid change. Synthesis
+  through placement took 63 minutes.
+- The tree (gse-cts-12) took 3 minutes, and its balancing (gse-balance-8) 45: setup -88.8 ps (TNS -3.0 ns) and
+  hold -79.5 ps on placement parasitics, against -182.2 ps in gse-balance-7; 181,938 cells, 32,187 um2.
+- Global route (gse-groute-12): the hold chains took 5,629 endpoints and 13,437 delay cells in the first round
+  (105 and 8 more after, 36 endpoints left for their setup slack), repair_design before routing 135 s. The rule
+  came off 11 clock nets for the global router and went back on all 11 after it, and the router demoted none (no
+  GRT-0273). Pin access took 32 minutes and the 15 congestion passes 53; 673 overflowed edges remain (M6 366, M4
+  181, M2 96, M5 15, M7 8, M3 7), 2,958,370 um of wire, 197,247 cells, 33,410 um2 (52%).
+- Timing on the global route's parasitics: setup -450.8 ps (TNS -277.6 ns) at SS with the test ports low, from
+  u_read_path.decoded_tag[2] into the write-combine buffer's rmw_pipe_line, then the coalescer's input head into
+  the entries' held flags and request_line; hold -62.9 ps (TNS -7.0 ns); 9,892 pins over the slew limit, left to
+  the ECO stage as before.
+
+Detailed routing was started with the overflow, against the flow's own rule, for the same reason as on the fifth
+pass: this pass is to reach GDS and a whole sign-off run.

@@ -193,3 +193,26 @@ power grid's stacks came back.
    * - LVS
      - clean
      - clean
+
+Whole sign-off of the fifth pass, cut off (gse-signoff-5)
+---------------------------------------------------------
+
+`make signoff SIGNOFF_FLAGS="--record -j 14"`, with the configuration and open items of commit e002f3f, judged
+gse-final-4, the first build of one `make signoff` from the ECO stage to GDS. Its checks, in the order they ended,
+before the machine was shut down:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2
+   PASS  size         2 of 2
+   PASS  design       14 of 14
+   PASS  bench        16 of 16
+   PASS  structure    7 of 7
+   PASS  coverage     3 of 3
+   PASS  equiv        6 of 6
+   PASS  mutants      2 of 2     survivors 17 and 20
+   PASS  gatesim      24 of 24
+
+Timing, routing, IR drop, DRC, LVS and the later groups had not ended, and the run gave no verdict. The shutdown
+also took the build folder, so gse-final-4's database and GDS are gone and the sixth pass rebuilds from synthesis
+on commit 30fc5d0. Gate-level simulation passes on the fifth pass's final netlist, as it did on the third.

@@ -59,3 +59,9 @@ gse-eco-2,2026-12-21,d1380d1,eco (stopped in detailed route; timing not measured
 gse-eco-3,2026-12-21,497b594,eco (incremental detailed route failed: DRT-1231 in its first pass),,,,,,,
 gse-eco-4,2026-12-21,e002f3f,eco (detailed route afresh: 15 passes),,,,,13,,
 gse-final-4,2026-12-21,e002f3f,final on gse-eco-4,-477.2,-406305,-66.5,,13,33478,191561
+gse-signoff-5,2026-12-21,e002f3f,sign-off of make signoff on gse-final-4 (cut off by the machine's shutdown; 9 groups passed; no verdict),,,,,,,
+signoff-function-6,2026-12-21,d03f006,lock design bench coverage mutants on the replaced machine: 5 of 5 groups pass,,,,,,,
+gse-place-9,2026-12-21,30fc5d0,place,-41.3,-284,9.1,,,30324,173606
+gse-cts-12,2026-12-21,30fc5d0,cts,,,,,,,
+gse-balance-8,2026-12-21,30fc5d0,balance,-88.8,-2987,-79.5,,,32187,181938
+gse-groute-12,2026-12-21,30fc5d0,groute (15 overflow passes; trunk rule put back after it),-450.8,-277630,-62.9,673,,33410,197247
