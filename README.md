@@ -17,7 +17,10 @@ doc/figures/gse_placed.png.*
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of commit
-60c8c00, the frozen RTL with the reset synchronizer change (run rtl-change-1 in runs/rtl_freeze.rst). Layout
+60c8c00, the frozen RTL with the reset synchronizer change (run rtl-change-1 in runs/rtl_freeze.rst). The
+machine that held the fifth pass's build was replaced, and the sixth pass (flow of commit 30fc5d0) is being rebuilt
+from synthesis; its figures so far stand in the table with their runs (placement gse-place-9, balanced tree
+gse-balance-8, global route gse-groute-12). The other layout
 figures come from the fifth pass, on that RTL, at 40% starting utilization: placement gse-place-8, the tree and its
 balancing gse-cts-11 and gse-balance-7 (flow of commit 6152047), global route gse-groute-11, detailed route
 gse-droute-4, the ECO stage gse-eco-4 and the final stage gse-final-4 (flow of commit e002f3f, both run by `make
@@ -40,11 +43,11 @@ below.
 | placed cells (fill and taps aside) | about 50,000 (estimate) | 191,561 routed | missed | gse-final-4, e002f3f |
 | clock insertion at SS, aged | at most 350 ps | 716.6 ps routed and extracted, trunk at the default width (447.8 ps with the wide trunk in gse-final-2) | missed | gse-final-4, e002f3f |
 | clock skew at SS, aged | at most 80 ps | 157.4 ps routed and extracted (67.4 ps in gse-final-2) | missed | gse-final-4, e002f3f |
-| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -182.2 ps after the tree; -477.2 ps routed after the ECO (TNS -406.3 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-7; gse-final-4, e002f3f; gse-signoff-2 |
+| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -88.8 ps after the tree (sixth pass); -450.8 ps on the global route (sixth pass); -477.2 ps routed after the ECO (fifth pass, TNS -406.3 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-8 and gse-groute-12, 30fc5d0; gse-final-4, e002f3f; gse-signoff-2 |
 | hold at SS and FF | 0 ps | -66.5 ps routed after the ECO (TNS -40.6 ns, final-stage report); sign-off -91.8 ps on the third pass | missed | gse-final-4, e002f3f; gse-signoff-2 |
 | SLVT share | at most 25% of cells | 18.88% | met | gse-final-4, e002f3f |
 | utilization, routed | | 51.78% of the core | | gse-final-4, e002f3f |
-| global route overflow | none before detailed route | 611 edges after 15 passes (358 on M6), in x 95 to 182 um | missed | gse-groute-11, 40560e8 |
+| global route overflow | none before detailed route | 673 edges after 15 passes (366 on M6), with the trunk's rule off for the global router only (611 in gse-groute-11) | missed | gse-groute-12, 30fc5d0 |
 | detailed route violations | none | 13 markers (7 spacing, 3 end-of-line, 3 shorts on M4 and M6) in one 1.3 um spot at the index buffer's pin edge after the ECO's 15 passes | missed | gse-eco-4, e002f3f |
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles) | met | gse-final-4, e002f3f |
 | four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-4, e002f3f |
@@ -53,7 +56,7 @@ below.
 | DRC, kit deck, sampled | clean | 2 markers of V1.S.2 in 143 windows, no other rule | missed | gse-signoff-4, gse-final-3 |
 | crossings | every crossing listed and of its scheme | all pass (the pending row for the former miss is removed) | met | gse-signoff-4, gse-final-3 |
 | IR drop, static | at most 3% | VDD 1.47% (10.3 mV), VSS 1.50% (10.5 mV), fed at the M9 pins (6.62% and 4.22% on the fourth pass's sparser grid) | met | gse-signoff-4, gse-final-3 |
-| full sign-off | SIGNOFF PASS | not signed off; no run had judged every group of one build by this commit, and gse-signoff-5, the whole run of `make signoff` on gse-final-4, had not ended (see Status) | missed | gse-signoff-1 to 5 |
+| full sign-off | SIGNOFF PASS | not signed off; no run has judged every group of one build: gse-signoff-5, the whole run of `make signoff` on gse-final-4, passed nine groups and was cut off with the machine's shutdown, which also took the build (see Status) | missed | gse-signoff-1 to 5 |
 
 ## Status
 
@@ -72,21 +75,27 @@ Open:
 
 - The design is not signed off, and no single `signoff run` has yet judged every group on one build. The timing
   group alone takes close to three hours on this design, since its per-pin audit runs one mode and corner at a time
-  on one thread, so a whole run is about four hours, and a pass of the flow from synthesis to GDS about four and a
-  half. On the third pass (gse-final-1), gse-signoff-1 and gse-signoff-2 judged every group but routing; on the
+  on one thread, so a whole run is three to four hours. The sixth pass took 63 minutes from synthesis to placement,
+  48 for the tree and its balancing and 100 for the global route (gse-place-9 to gse-groute-12), and detailed
+  routing, the ECO stage and the final stage take about three hours more, so one `make signoff` from a clean
+  checkout runs longer than a working session on this machine, and none has reached its verdict yet. The whole
+  run on the fifth pass (gse-signoff-5) had passed lock, size, design, bench, structure, coverage, equiv, mutants
+  and gatesim when the machine was shut down, which also took the build folder. On the third pass (gse-final-1), gse-signoff-1 and gse-signoff-2 judged every group but routing; on the
   fourth (gse-final-2), gse-signoff-3 judged the physical groups; on the fifth (gse-final-3), gse-signoff-4 judged
   the same groups (runs/gse-signoff.rst). Every miss that stands is in `signoff/pending` with its figure.
 - The ECO stage ran to its end for the first time on the fifth pass (gse-eco-4), as part of `make signoff`. Its
   incremental detailed route had stopped with DRT-1231 on a pin of an unchanged flop (gse-eco-3), so the stage now
   removes every signal wire after the incremental global route and routes afresh from the guides, which takes 79
   minutes. It left 13 router markers at one SRAM pin edge, and 3,657 pins still over the slew limit, because the
-  nets that its slew repair changed were routed anew after it (runs/gse-final.rst).
+  nets that its slew repair changed were routed anew after it (runs/gse-final.rst). The markers lay between the
+  index buffer SRAM's M4 pin column and its first M5 supply strap, 1.08 um inside the macro; the sixth pass puts the
+  SRAMs' straps at least 2.4 um from either edge.
 - The clock tree regressed in the fifth pass: insertion 716.8 ps and skew 158.3 ps (gse-final-3), against 447.8 ps
   and 67.4 ps in the fourth. The global router took the trunk's 0.16 um rule off one net at a time and restarted its
-  15 congestion passes after each, about 20 minutes a round (gse-groute-10), so the fifth pass took the rule off
-  before routing, and the trunk and H-tree ran at the default width. The wide trunk has to come back without that
-  loop, for example by routing the trunk and H-tree nets first, or by keeping the denser grid's stacks off their
-  path. What limits the tree even with the wide rule is the trunk and H-tree's resistance, about 218 ps to the taps
+  15 congestion passes after each, about 20 minutes a round (gse-groute-10). The sixth pass (commit 30fc5d0) takes
+  the rule off for the global router only and puts it back for the detailed router; the global route then demoted
+  no net (gse-groute-12), and its routed tree is not measured yet. The fifth pass had taken the rule off
+  before routing, and its trunk and H-tree ran at the default width. What limits the tree even with the wide rule is the trunk and H-tree's resistance, about 218 ps to the taps
   (runs/gse-clock-attempts.rst).
 - Timing, routed, by the final stage's own report on its extraction (gse-final-3): setup -511.9 ps (TNS -491.4 ns)
   at SS, from a coalescer entry's burst register into request_line, and hold -85.8 ps (TNS -49.6 ns), between
