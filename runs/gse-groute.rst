@@ -273,3 +273,17 @@ put back for the detailed router (see the ECO record in runs/gse-final.rst). Syn
 
 Detailed routing was started with the overflow, against the flow's own rule, for the same reason as on the fifth
 pass: this pass is to reach GDS and a whole sign-off run.
+
+Detailed route of the sixth pass (gse-droute-5)
+-----------------------------------------------
+
+gse-droute-5 routed gse-groute-12 with the flow of commit 30fc5d0 at 14 threads, alone on the machine, in 7,110 s
+(pin access about 19 minutes of it; peak 33.3 GB). Violations by pass: 69,388, 16,472, 14,562, 667, 197, 95, 34,
+28, 28 and none after the tenth, so the route is clean, with the trunk and H-tree drawn at their 0.16 um rule and
+no marker at the index buffer SRAM's pin edge, where the fifth pass left its markers. Wire length 2,537,596 um
+(M2 338,923, M3 686,243, M4 680,594, M5 408,510, M6 311,541, M7 111,785), 2,581,634 vias. No antenna violations
+(the kit's technology LEF has no antenna rules).
+
+The ECO stage was not started on this pass within the session, since with the final stage it takes about two
+hours more; the final stage on this route without the ECO (`make final-without-eco`) runs instead, so that the
+sixth pass's tree and layout are measured.

@@ -65,3 +65,4 @@ gse-place-9,2026-12-21,30fc5d0,place,-41.3,-284,9.1,,,30324,173606
 gse-cts-12,2026-12-21,30fc5d0,cts,,,,,,,
 gse-balance-8,2026-12-21,30fc5d0,balance,-88.8,-2987,-79.5,,,32187,181938
 gse-groute-12,2026-12-21,30fc5d0,groute (15 overflow passes; trunk rule put back after it),-450.8,-277630,-62.9,673,,33410,197247
+gse-droute-5,2026-12-21,30fc5d0,droute (10 passes; trunk at its 0.16 um rule),,,,,0,,
