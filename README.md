@@ -48,7 +48,7 @@ below.
 | SLVT share | at most 25% of cells | 18.88% | met | gse-final-4, e002f3f |
 | utilization, routed | | 51.78% of the core | | gse-final-4, e002f3f |
 | global route overflow | none before detailed route | 673 edges after 15 passes (366 on M6), with the trunk's rule off for the global router only (611 in gse-groute-11) | missed | gse-groute-12, 30fc5d0 |
-| detailed route violations | none | 13 markers (7 spacing, 3 end-of-line, 3 shorts on M4 and M6) in one 1.3 um spot at the index buffer's pin edge after the ECO's 15 passes | missed | gse-eco-4, e002f3f |
+| detailed route violations | none | none after 10 passes, trunk at its 0.16 um rule (sixth pass, before the ECO stage); the fifth pass's ECO left 13 markers at the index buffer's pin edge (gse-eco-4, e002f3f) | met before the ECO; the ECO stage not yet run on this pass | gse-droute-5, 30fc5d0 |
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles) | met | gse-final-4, e002f3f |
 | four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-4, e002f3f |
 | clock layers above the leaves | M6 and M7 only | 3,120 nets, each with some wire below M6 | missed | gse-final-4, e002f3f |
@@ -124,7 +124,12 @@ Open:
 - Placement goes by wire length and congestion, because the timing-driven placer did not finish its first timing
   iteration on this netlist.
 - Detailed routing stops after 15 search-and-repair passes, to bound a pass. The third pass left 8 violations, the
-  fourth converged after 10 passes, and the fifth left one.
+  fourth converged after 10 passes, the fifth left one, and the sixth converged after 10 (gse-droute-5).
+- The sixth pass stands at its detailed route (gse-droute-5, commit 30fc5d0): the ECO stage, the final stage and
+  the whole sign-off run have not been run on it. `make signoff SIGNOFF_FLAGS="--record -j 14"` continues from
+  there while the build folder holds that pass, since each stage reruns only when its inputs' content changes;
+  it takes about five hours from the detailed route (ECO 80 minutes, final stage 25, sign-off three to four
+  hours).
 - Two mutants survive (28 of 30 are caught, above the bar of 26, run rtl-change-1): the recent-bank eviction
   changes only the order of requests, which the specification leaves free, and one clock-gate enable changes only
   power. No port shows them. Two others that survived on the new netlist (the merge's lane-hit flag and one bit of
