@@ -213,3 +213,30 @@ The ECO's slew repair ran on the parasitics of gse-droute-4, and the nets it cha
 register into request_line. The worst hold paths run from u_read_path.decoded_data into u_wcb.rmw_pipe_data and
 u_index_fetch.capture_data across the die, where the skew of the tree adds to them. The hold repair stopped at its
 cap of 597 buffers.
+
+Final stage on the sixth pass's detailed route, without the ECO (gse-final-5)
+-----------------------------------------------------------------------------
+
+`make final-without-eco` on gse-droute-5 (commit 30fc5d0), in build/gse-noeco, followed by the project's checks on
+its database, netlist and extraction. The GDS was written. Timing is the final stage's own report on its
+extraction, not the sign-off's.
+
+.. code-block:: text
+
+   setup at SS, test ports low   -566.25 ps, TNS -591.9 ns, u_read_path.decoded_tag[2] into u_wcb.rmw_pipe_line[19]
+   hold at SS and FF             -157.08 ps, TNS -141.3 ns
+   slew                          17,785 pins over 100 ps, worst 758.4 ps at _129732_/B1 (slew is repaired in the ECO stage)
+   FAIL clock_report: core_clk insertion 740.7 ps over 350 ps (min 535.5, mean 607.1)
+   FAIL clock_report: core_clk skew 205.1 ps over 80 ps          (apb_clk 87.9 ps, skew 3.1 ps)
+   FAIL clock_layers: 4842 nets with wire off M6 M7 or without wire (4,842 clock nets above the leaves)
+   PASS slvt_share    19.00% (36,139 of 190,158 cells); utilization 51.68%
+   SCAN SHIFT PASS    12 chains, 25,031 flops, 2,783 cycles
+   RESET SIM PASS     12 control outputs known after reset
+
+The trunk and H-tree were drawn with their 0.16 um rule (the DEF gives clock_trunk_3_output NONDEFAULTRULE
+clock_trunk, with M7 segments at the rule's 0.08 um half-width extension), yet the insertion is 740.7 ps, against 716.6 ps at the default width in
+gse-final-4. So the fifth pass's rise from 447.8 ps (gse-final-2) is not explained by the trunk's width, as the
+open items had supposed; the earliest sink is already at 535.5 ps, so the delay lies above the leaves for every
+sink. Where it builds up (trunk, H-tree, taps or the leaf trees' delay buffers) has not been traced yet. The hold
+miss follows the skew, and the ECO stage's hold repair has not run on this pass. The routed picture of this run is
+doc/figures/gse_routed_pass6.png (flow/picture.py --wires on build/gse-noeco/final.def).

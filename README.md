@@ -41,17 +41,17 @@ below.
 | write-combine merges per kcycle | 500 | 250 (LANES 2) | open | rtl-change-1, 60c8c00 |
 | read to dense line | at most 10 cycles | 10 cycles (reversed returns included) | met | rtl-change-1, 60c8c00 |
 | placed cells (fill and taps aside) | about 50,000 (estimate) | 191,561 routed | missed | gse-final-4, e002f3f |
-| clock insertion at SS, aged | at most 350 ps | 716.6 ps routed and extracted, trunk at the default width (447.8 ps with the wide trunk in gse-final-2) | missed | gse-final-4, e002f3f |
-| clock skew at SS, aged | at most 80 ps | 157.4 ps routed and extracted (67.4 ps in gse-final-2) | missed | gse-final-4, e002f3f |
-| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -88.8 ps after the tree (sixth pass); -450.8 ps on the global route (sixth pass); -477.2 ps routed after the ECO (fifth pass, TNS -406.3 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-8 and gse-groute-12, 30fc5d0; gse-final-4, e002f3f; gse-signoff-2 |
-| hold at SS and FF | 0 ps | -66.5 ps routed after the ECO (TNS -40.6 ns, final-stage report); sign-off -91.8 ps on the third pass | missed | gse-final-4, e002f3f; gse-signoff-2 |
-| SLVT share | at most 25% of cells | 18.88% | met | gse-final-4, e002f3f |
-| utilization, routed | | 51.78% of the core | | gse-final-4, e002f3f |
+| clock insertion at SS, aged | at most 350 ps | 740.7 ps routed and extracted, trunk at its 0.16 um rule, before the ECO (716.6 ps at the default width in gse-final-4, e002f3f) | missed | gse-final-5, 30fc5d0 |
+| clock skew at SS, aged | at most 80 ps | 205.1 ps routed and extracted, before the ECO (157.4 ps in gse-final-4, e002f3f) | missed | gse-final-5, 30fc5d0 |
+| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -88.8 ps after the tree (sixth pass); -450.8 ps on the global route and -566.3 ps routed before the ECO (sixth pass, TNS -591.9 ns, final-stage report); -477.2 ps routed after the ECO (fifth pass, TNS -406.3 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-8, gse-groute-12 and gse-final-5, 30fc5d0; gse-final-4, e002f3f; gse-signoff-2 |
+| hold at SS and FF | 0 ps | -157.1 ps routed before the ECO (sixth pass, TNS -141.3 ns, gse-final-5, 30fc5d0); -66.5 ps routed after the ECO (fifth pass, TNS -40.6 ns, final-stage report); sign-off -91.8 ps on the third pass | missed | gse-final-4, e002f3f; gse-signoff-2 |
+| SLVT share | at most 25% of cells | 19.00% before the ECO (18.88% in gse-final-4) | met | gse-final-5, 30fc5d0 |
+| utilization, routed | | 51.68% of the core before the ECO (51.78% in gse-final-4) | | gse-final-5, 30fc5d0 |
 | global route overflow | none before detailed route | 673 edges after 15 passes (366 on M6), with the trunk's rule off for the global router only (611 in gse-groute-11) | missed | gse-groute-12, 30fc5d0 |
 | detailed route violations | none | none after 10 passes, trunk at its 0.16 um rule (sixth pass, before the ECO stage); the fifth pass's ECO left 13 markers at the index buffer's pin edge (gse-eco-4, e002f3f) | met before the ECO; the ECO stage not yet run on this pass | gse-droute-5, 30fc5d0 |
-| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles) | met | gse-final-4, e002f3f |
-| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-4, e002f3f |
-| clock layers above the leaves | M6 and M7 only | 3,120 nets, each with some wire below M6 | missed | gse-final-4, e002f3f |
+| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles), also in gse-final-4 | met | gse-final-5, 30fc5d0 |
+| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known, also in gse-final-4 | met | gse-final-5, 30fc5d0 |
+| clock layers above the leaves | M6 and M7 only | all 4,842 nets have some wire below M6 (3,120 in gse-final-4) | missed | gse-final-5, 30fc5d0 |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | met | gse-signoff-4, gse-final-3 |
 | DRC, kit deck, sampled | clean | 2 markers of V1.S.2 in 143 windows, no other rule | missed | gse-signoff-4, gse-final-3 |
 | crossings | every crossing listed and of its scheme | all pass (the pending row for the former miss is removed) | met | gse-signoff-4, gse-final-3 |
@@ -128,8 +128,11 @@ Open:
 - The sixth pass stands at its detailed route (gse-droute-5, commit 30fc5d0): the ECO stage, the final stage and
   the whole sign-off run have not been run on it. `make signoff SIGNOFF_FLAGS="--record -j 14"` continues from
   there while the build folder holds that pass, since each stage reruns only when its inputs' content changes;
-  it takes about five hours from the detailed route (ECO 80 minutes, final stage 25, sign-off three to four
-  hours).
+  it takes about five to six hours from the detailed route (ECO stage 80 to 120 minutes, final stage 25, sign-off
+  three to four hours). Its final stage without the ECO (gse-final-5, `make final-without-eco`) wrote the GDS; its
+  tree reads 740.7 ps of insertion with the trunk at its wide rule, so the trunk's width does not explain the
+  fifth pass's rise from 447.8 ps, and the cause is not traced yet (runs/gse-final.rst). Its picture is
+  doc/figures/gse_routed_pass6.png.
 - Two mutants survive (28 of 30 are caught, above the bar of 26, run rtl-change-1): the recent-bank eviction
   changes only the order of requests, which the specification leaves free, and one clock-gate enable changes only
   power. No port shows them. Two others that survived on the new netlist (the merge's lane-hit flag and one bit of
