@@ -94,7 +94,8 @@ Open:
   and 67.4 ps in the fourth. The global router took the trunk's 0.16 um rule off one net at a time and restarted its
   15 congestion passes after each, about 20 minutes a round (gse-groute-10). The sixth pass (commit 30fc5d0) takes
   the rule off for the global router only and puts it back for the detailed router; the global route then demoted
-  no net (gse-groute-12), and its routed tree is not measured yet. The fifth pass had taken the rule off
+  no net (gse-groute-12), but its routed tree reads 740.7 ps of insertion and 205.1 ps of skew before the ECO
+  (gse-final-5), so the wide rule alone does not bring the tree back. The fifth pass had taken the rule off
   before routing, and its trunk and H-tree ran at the default width. What limits the tree even with the wide rule is the trunk and H-tree's resistance, about 218 ps to the taps
   (runs/gse-clock-attempts.rst).
 - Timing, routed, by the final stage's own report on its extraction (gse-final-3): setup -511.9 ps (TNS -491.4 ns)
@@ -113,8 +114,8 @@ Open:
   pass at (169.99, 38.51) and (80.46, 22.51), between two V1 cuts with M2 end-caps that the detailed router
   placed, not yet traced to their nets (gse-signoff-4). The power grid's stacks, denser in the fifth pass, broke no
   rule.
-- The clock-layer check fails: each of the 3,120 clock nets above the leaves has some wire below M6, mostly pieces
-  under a micron where the router reaches the cells' pins (gse-final-3).
+- The clock-layer check fails: all 4,842 clock nets above the leaves have some wire below M6 (gse-final-5; 3,120
+  in gse-final-3 and gse-final-4), mostly pieces under a micron where the router reaches the cells' pins.
 - Gate-level simulation passed on the third pass (24 of 24 runs, gse-signoff-bench-2) and has not been run on the
   fourth or fifth.
 - The cell count is far above the estimate (123,198 synthesized cells at LANES 2, 145,310 at LANES 4; see
