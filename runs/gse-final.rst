@@ -237,6 +237,48 @@ The trunk and H-tree were drawn with their 0.16 um rule (the DEF gives clock_tru
 clock_trunk, with M7 segments at the rule's 0.08 um half-width extension), yet the insertion is 740.7 ps, against 716.6 ps at the default width in
 gse-final-4. So the fifth pass's rise from 447.8 ps (gse-final-2) is not explained by the trunk's width, as the
 open items had supposed; the earliest sink is already at 535.5 ps, so the delay lies above the leaves for every
-sink. Where it builds up (trunk, H-tree, taps or the leaf trees' delay buffers) has not been traced yet. The hold
+sink. Where it builds up was traced afterwards (next section). The hold
 miss follows the skew, and the ECO stage's hold repair has not run on this pass. The routed picture of this run is
 doc/figures/gse_routed_pass6.png (flow/picture.py --wires on build/gse-noeco/final.def).
+
+Where the insertion builds up (clock trace of gse-final-5)
+-----------------------------------------------------------
+
+`make clock-trace CHECK_ODB=build/gse-noeco/final.odb CHECK_SPEF=build/gse-noeco/final.spef
+TRACE_SINKS='u_wcb.g_entry_line[2].line[14]_reg/CLK u_desc_queue.queued[3]_reg/CLK'` (scripts/clock_trace.tcl,
+the same corner, derates and extraction as clock_report.tcl) on the latest and the earliest sink of gse-final-5.
+Late arrivals in ps, excerpt:
+
+.. code-block:: text
+
+   latest sink  u_wcb.g_entry_line[2].line[14]_reg/CLK              740.7
+      173.3  clock_trunk_3/A        clock_trunk_2_output  wire 74.4 ps, routed M6 59.0 + M7 161.9 um, pins 85 um apart
+      214.3  clock_trunk_3/Y        H-tree centre at (165.2, 100.7), cell 41.0 ps
+      376.0  clock_branch_west/A    clock_trunk_3_output  wire 161.7 ps, routed M6 167.6 + M7 249.8 um, arms of 80 and 68 um
+      461.8  clock_tap_west_north_2/Y  at (84.8, 154.7)
+      648.3  clkbuf_leaf_32_...     three BUFx16f levels below the tap, their sinks 40 to 70 um east of it
+      719.4  clock_delay_2865/Y     three BUFx2 delay cells of the balancing stage, 71.1 ps
+      739.2  u_wcb.g_entry_line[2].u_cg.u_icg_split1/GCLK
+   earliest sink  u_desc_queue.queued[3]_reg/CLK                    535.5
+      301.3  clock_branch_east/A    clock_trunk_3_output  wire 87.0 ps
+      358.0  clock_tap_east_north/Y at (232.8, 155.0)
+      531.4  clkbuf_leaf_31_...     four BUFx16f levels and two BUFx2 delay cells (41.6 ps)
+
+What the trace shows:
+
+- The taps are reached at 358 to 462 ps, so the trunk and H-tree alone exceed the 350 ps cap, before any leaf tree.
+- The trunk's third net and the H-tree's crossbar are routed 2.6 and 2.8 times their pins' distance. Their
+  segments (read from the database) run down to the die's bottom edge: clock_trunk_3_output has M6 runs at
+  y = 2.8 to 9.7 um from x = 85 to 177 um and again at y = 55.1 um, instead of the straight M6 run at y = 100.7 um
+  between its three pins. The global router, which sees these nets without their wide rule and with M6 at 366
+  overflowed edges (gse-groute-12), gave them guides round the crowded middle, and the detailed router kept them.
+  The detour costs about 55 ps on clock_trunk_2_output and about 100 ps on the western arm, and the arms' unequal
+  wire (161.7 against 87.0 ps) makes about 75 ps of skew between west and east before the leaves.
+- Below the taps, the leaf trees have three or four BUFx16f levels (150 to 190 ps), and the balancing stage adds
+  up to three BUFx2 delay cells (4,452 delay-cell nets in all) to bring the early sinks up to the late ones, which
+  raises the mean, not the maximum.
+- A tap's sinks are not all near it: the west-north tap at x = 84.8 um drives leaves at x = 125 to 155 um.
+
+So the next pass's clock work is routing before repair: the trunk and H-tree nets routed first and straight,
+ahead of the signal nets (or kept out of M6's crowded middle by the placement and the grid), the taps placed at
+their sinks' centres, and the balancing done after the arms are equal. None of it has been tried yet.

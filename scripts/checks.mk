@@ -5,7 +5,7 @@ CHECK_ODB ?= $(GSE_BUILD)/final.odb
 CHECK_SPEF ?=
 CHECKS_OUT := $(GSE_BUILD)/checks
 
-.PHONY: clock-report clock-layers cell-share clock-report-selftest clock-layers-selftest cell-share-selftest
+.PHONY: clock-report clock-layers cell-share clock-report-selftest clock-layers-selftest cell-share-selftest clock-trace
 
 clock-report:
 	@mkdir -p $(CHECKS_OUT)
@@ -19,6 +19,13 @@ clock-layers:
 cell-share:
 	@mkdir -p $(CHECKS_OUT)
 	set -o pipefail; CHECK_ODB=$(CHECK_ODB) $(OPENROAD_RUN) scripts/cell_share.tcl 2>&1 | tee $(CHECKS_OUT)/cell_share.txt
+
+# A diagnostic, not a check: the clock path to each sink in TRACE_SINKS, stage by stage (see the script).
+TRACE_SINKS ?=
+clock-trace:
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) TRACE_SINKS='$(TRACE_SINKS)' \
+	    $(OPENROAD_RUN) scripts/clock_trace.tcl 2>&1 | tee $(CHECKS_OUT)/clock_trace.txt
 
 # SELF-TESTS
 # Each check runs with its limit tightened past any real design and must fail for that reason alone.
