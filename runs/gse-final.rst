@@ -282,3 +282,49 @@ What the trace shows:
 So the next pass's clock work is routing before repair: the trunk and H-tree nets routed first and straight,
 ahead of the signal nets (or kept out of M6's crowded middle by the placement and the grid), the taps placed at
 their sinks' centres, and the balancing done after the arms are equal. None of it has been tried yet.
+
+ECO and final stages of the sixth pass, by make signoff (gse-eco-5, gse-final-6)
+-------------------------------------------------------------------------------
+
+`make signoff SIGNOFF_FLAGS="--record -j 14"` at commit bd08013, whose flow is that of commit 30fc5d0: the content
+stamps of every stage up to the detailed route matched, so the run started at the ECO stage on gse-droute-5 and went
+on to the final stage, the GDS, the project's checks and the sign-off run (runs/gse-signoff.rst, gse-signoff-6).
+
+The ECO stage (gse-eco-5) repaired 4,385 slew violations (3,401 buffers in 4,384 nets, 1,074 cells resized, 93 s),
+then hold at 4,719 endpoints, stopping at its cap of 604 buffers (216 s), and routed again afresh on the guides:
+68,989 violations after the first pass, 414 after the fourth, 1 after the fifteenth, in 9,058 s on 14 threads
+(peak 40.8 GB), 2,611,531 vias. The one left is a short on M6 between net13066 and net50456 at (148.45, 122.62),
+on the west edge of the index buffer SRAM (x = 148.61 um).
+
+.. code-block:: text
+
+   setup at SS, test ports low   -561.66 ps, TNS -587.3 ns, u_coalescer.u_input.head[59] into g_entry[15].u_entry.held
+   hold at SS and FF             -138.19 ps, TNS -127.0 ns, u_wcb.g_entry_line[54].line[19] into u_wcb.retire_hit[54]
+   slew                          3,754 pins over 100 ps, worst 665.5 ps at wire20433/A
+   router markers                1 (M6 short)
+   FAIL clock_report: core_clk insertion 751.4 ps over 350 ps (min 544.8, mean 616.1)
+   FAIL clock_report: core_clk skew 206.6 ps over 80 ps          (apb_clk 87.9 ps, skew 3.1 ps)
+   FAIL clock_layers: 4842 nets with wire off M6 M7 or without wire (4,842 clock nets above the leaves)
+   PASS slvt_share    19.39% (37,651 of 194,210 cells); utilization 52.17%
+   SCAN SHIFT PASS    12 chains, 25,031 flops, 2,783 cycles
+   RESET SIM PASS     12 control outputs known after reset
+
+=========================  ==========================  ====================
+figure                     gse-final-5 (no ECO)        gse-final-6
+=========================  ==========================  ====================
+setup at SS, WNS           -566.3 ps                   -561.7 ps
+setup at SS, TNS           -591.9 ns                   -587.3 ns
+hold, WNS                  -157.1 ps                   -138.2 ps
+hold, TNS                  -141.3 ns                   -127.0 ns
+pins over the slew limit   17,785                      3,754 (worst 665.5 ps)
+router markers             0                           1
+standard cells             190,158                     194,210
+utilization                51.68%                      52.17%
+clock insertion, skew      740.7 ps, 205.1 ps          751.4 ps, 206.6 ps
+=========================  ==========================  ====================
+
+The ECO took slew violators from 17,785 to 3,754 and hold from -157.1 to -138.2 ps; setup is unchanged in kind.
+Its slew repair ran on the parasitics of gse-droute-5, and the nets it changed were then routed anew, so what the
+new routes made slow stands here. The trunk and H-tree routes are as detoured as before (clock_trunk_3_output has
+M6 166.2 um and M7 242.6 um), since the ECO's global route gave them the same kind of guides; the clock's
+input to clock_branch_west has a slew of 509 ps before the ECO (eco_before.txt), from that detour.

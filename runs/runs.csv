@@ -67,3 +67,5 @@ gse-balance-8,2026-12-21,30fc5d0,balance,-88.8,-2987,-79.5,,,32187,181938
 gse-groute-12,2026-12-21,30fc5d0,groute (15 overflow passes; trunk rule put back after it),-450.8,-277630,-62.9,673,,33410,197247
 gse-droute-5,2026-12-21,30fc5d0,droute (10 passes; trunk at its 0.16 um rule),,,,,0,,
 gse-final-5,2026-12-21,30fc5d0,final on gse-droute-5 without the ECO,-566.3,-591860,-157.1,,0,33410,197247
+gse-eco-5,2026-12-21,30fc5d0,eco on gse-droute-5 (detailed route afresh: 15 passes),,,,,1,,
+gse-final-6,2026-12-21,30fc5d0,final on gse-eco-5 (make signoff),-561.7,-587294,-138.2,,1,33730,194210
