@@ -8,9 +8,9 @@ block is one flat level, `gse`, on ASAP7 for the long-life grade at 800 MHz, wit
 
 ![Routed layout](doc/figures/gse_routed.png)
 
-*Routed layout of the fifth pass, run gse-final-4 (the final stage of commit e002f3f on gse-eco-4, the ECO stage's
-route of gse-droute-4), drawn by flow/picture.py with --wires: wires and power straps of the top
-cell, with the macros' outlines; the write-combine macros on the left, the index buffer in the centre, the metadata
+*Routed layout of the sixth pass, run gse-final-6 (the final stage of `make signoff` at commit bd08013, whose flow
+is that of commit 30fc5d0, on gse-eco-5, the ECO stage's route of gse-droute-5), drawn by flow/picture.py with
+--wires: wires and power straps of the top cell, with the macros' outlines; the write-combine macros on the left, the index buffer in the centre, the metadata
 and assembly register files on the right. The placed layout of the second pass (run gse-place-6) is in
 doc/figures/gse_placed.png.*
 
@@ -18,10 +18,11 @@ doc/figures/gse_placed.png.*
 
 Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of commit
 60c8c00, the frozen RTL with the reset synchronizer change (run rtl-change-1 in runs/rtl_freeze.rst). The
-machine that held the fifth pass's build was replaced, and the sixth pass (flow of commit 30fc5d0) is being rebuilt
-from synthesis; its figures so far stand in the table with their runs (placement gse-place-9, balanced tree
-gse-balance-8, global route gse-groute-12). The other layout
-figures come from the fifth pass, on that RTL, at 40% starting utilization: placement gse-place-8, the tree and its
+sixth pass (flow of commit 30fc5d0) was rebuilt from synthesis after the machine that held the fifth pass's build
+was replaced; its figures stand in the table with their runs: placement gse-place-9, balanced tree gse-balance-8,
+global route gse-groute-12, detailed route gse-droute-5, and the ECO stage gse-eco-5 and final stage gse-final-6,
+both run by `make signoff` at commit bd08013. The sign-off run of that `make signoff` (gse-signoff-6) is under way
+at this commit. Figures not yet measured on the sixth pass come from the fifth, on that RTL, at 40% starting utilization: placement gse-place-8, the tree and its
 balancing gse-cts-11 and gse-balance-7 (flow of commit 6152047), global route gse-groute-11, detailed route
 gse-droute-4, the ECO stage gse-eco-4 and the final stage gse-final-4 (flow of commit e002f3f, both run by `make
 signoff`), and, for the groups not yet judged on gse-final-4, from gse-signoff-4, `signoff run signoff/gse.toml -D
@@ -40,18 +41,18 @@ below.
 | column requests per kcycle | 1000 | 1000 | met | rtl-change-1, 60c8c00 |
 | write-combine merges per kcycle | 500 | 250 (LANES 2) | open | rtl-change-1, 60c8c00 |
 | read to dense line | at most 10 cycles | 10 cycles (reversed returns included) | met | rtl-change-1, 60c8c00 |
-| placed cells (fill and taps aside) | about 50,000 (estimate) | 191,561 routed | missed | gse-final-4, e002f3f |
-| clock insertion at SS, aged | at most 350 ps | 740.7 ps routed and extracted, trunk at its 0.16 um rule, before the ECO (716.6 ps at the default width in gse-final-4, e002f3f) | missed | gse-final-5, 30fc5d0 |
-| clock skew at SS, aged | at most 80 ps | 205.1 ps routed and extracted, before the ECO (157.4 ps in gse-final-4, e002f3f) | missed | gse-final-5, 30fc5d0 |
-| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -88.8 ps after the tree (sixth pass); -450.8 ps on the global route and -566.3 ps routed before the ECO (sixth pass, TNS -591.9 ns, final-stage report); -477.2 ps routed after the ECO (fifth pass, TNS -406.3 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-8, gse-groute-12 and gse-final-5, 30fc5d0; gse-final-4, e002f3f; gse-signoff-2 |
-| hold at SS and FF | 0 ps | -157.1 ps routed before the ECO (sixth pass, TNS -141.3 ns, gse-final-5, 30fc5d0); -66.5 ps routed after the ECO (fifth pass, TNS -40.6 ns, final-stage report); sign-off -91.8 ps on the third pass | missed | gse-final-4, e002f3f; gse-signoff-2 |
-| SLVT share | at most 25% of cells | 19.00% before the ECO (18.88% in gse-final-4) | met | gse-final-5, 30fc5d0 |
-| utilization, routed | | 51.68% of the core before the ECO (51.78% in gse-final-4) | | gse-final-5, 30fc5d0 |
+| placed cells (fill and taps aside) | about 50,000 (estimate) | 194,210 routed | missed | gse-final-6, 30fc5d0 |
+| clock insertion at SS, aged | at most 350 ps | 751.4 ps routed and extracted, trunk at its 0.16 um rule (740.7 ps before the ECO in gse-final-5); the taps are reached at 358 to 462 ps, since the trunk's third net and the H-tree's crossbar detour by the die's bottom edge | missed | gse-final-6, 30fc5d0 |
+| clock skew at SS, aged | at most 80 ps | 206.6 ps routed and extracted (205.1 ps before the ECO in gse-final-5) | missed | gse-final-6, 30fc5d0 |
+| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -88.8 ps after the tree; -450.8 ps on the global route; -561.7 ps routed after the ECO (TNS -587.3 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-8, gse-groute-12 and gse-final-6, 30fc5d0; gse-signoff-2 |
+| hold at SS and FF | 0 ps | -138.2 ps routed after the ECO (TNS -127.0 ns, final-stage report; -157.1 ps before it in gse-final-5), the ECO's hold repair stopping at its cap of 604 buffers; sign-off -91.8 ps on the third pass | missed | gse-final-6, 30fc5d0; gse-signoff-2 |
+| SLVT share | at most 25% of cells | 19.39% (37,651 of 194,210) | met | gse-final-6, 30fc5d0 |
+| utilization, routed | | 52.17% of the core | | gse-final-6, 30fc5d0 |
 | global route overflow | none before detailed route | 673 edges after 15 passes (366 on M6), with the trunk's rule off for the global router only (611 in gse-groute-11) | missed | gse-groute-12, 30fc5d0 |
-| detailed route violations | none | none after 10 passes, trunk at its 0.16 um rule (sixth pass, before the ECO stage); the fifth pass's ECO left 13 markers at the index buffer's pin edge (gse-eco-4, e002f3f) | met before the ECO; the ECO stage not yet run on this pass | gse-droute-5, 30fc5d0 |
-| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles), also in gse-final-4 | met | gse-final-5, 30fc5d0 |
-| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known, also in gse-final-4 | met | gse-final-5, 30fc5d0 |
-| clock layers above the leaves | M6 and M7 only | all 4,842 nets have some wire below M6 (3,120 in gse-final-4) | missed | gse-final-5, 30fc5d0 |
+| detailed route violations | none | 1 M6 short after the ECO's 15 passes, at the index buffer SRAM's west edge (none after gse-droute-5's 10 passes) | missed | gse-eco-5, 30fc5d0 |
+| scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles) | met | gse-final-6, 30fc5d0 |
+| four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-6, 30fc5d0 |
+| clock layers above the leaves | M6 and M7 only | all 4,842 nets have some wire below M6 | missed | gse-final-6, 30fc5d0 |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | met | gse-signoff-4, gse-final-3 |
 | DRC, kit deck, sampled | clean | 2 markers of V1.S.2 in 143 windows, no other rule | missed | gse-signoff-4, gse-final-3 |
 | crossings | every crossing listed and of its scheme | all pass (the pending row for the former miss is removed) | met | gse-signoff-4, gse-final-3 |
@@ -96,8 +97,8 @@ Open:
   the rule off for the global router only and puts it back for the detailed router; the global route then demoted
   no net (gse-groute-12), but its routed tree reads 740.7 ps of insertion and 205.1 ps of skew before the ECO
   (gse-final-5), so the wide rule alone does not bring the tree back. The fifth pass had taken the rule off
-  before routing, and its trunk and H-tree ran at the default width. What limits the tree even with the wide rule is the trunk and H-tree's resistance, about 218 ps to the taps
-  (runs/gse-clock-attempts.rst).
+  before routing, and its trunk and H-tree ran at the default width. What limits the tree even with the wide rule is
+  the trunk and H-tree's routes (next item); ten tree variants before it are in runs/gse-clock-attempts.rst.
 - Timing, routed, by the final stage's own report on its extraction (gse-final-3): setup -511.9 ps (TNS -491.4 ns)
   at SS, from a coalescer entry's burst register into request_line, and hold -85.8 ps (TNS -49.6 ns), between
   registers across the die, which follows the skew above. The nets of the worst path came out four to five times
@@ -126,14 +127,17 @@ Open:
   iteration on this netlist.
 - Detailed routing stops after 15 search-and-repair passes, to bound a pass. The third pass left 8 violations, the
   fourth converged after 10 passes, the fifth left one, and the sixth converged after 10 (gse-droute-5).
-- The sixth pass stands at its detailed route (gse-droute-5, commit 30fc5d0): the ECO stage, the final stage and
-  the whole sign-off run have not been run on it. `make signoff SIGNOFF_FLAGS="--record -j 14"` continues from
-  there while the build folder holds that pass, since each stage reruns only when its inputs' content changes;
-  it takes about five to six hours from the detailed route (ECO stage 80 to 120 minutes, final stage 25, sign-off
-  three to four hours). Its final stage without the ECO (gse-final-5, `make final-without-eco`) wrote the GDS; its
-  tree reads 740.7 ps of insertion with the trunk at its wide rule, so the trunk's width does not explain the
-  fifth pass's rise from 447.8 ps, and the cause is not traced yet (runs/gse-final.rst). Its picture is
-  doc/figures/gse_routed_pass6.png.
+- The sixth pass reached GDS by `make signoff` at commit bd08013 (flow of commit 30fc5d0), continuing from its
+  detailed route since every earlier stage's inputs were unchanged: the ECO stage (gse-eco-5, about 2 h 50 min, of which
+  the detailed route afresh took 2 h 31 min) and the final stage (gse-final-6). Its sign-off run (gse-signoff-6)
+  is under way at this commit; its first nine groups (lock, design, size, bench, structure, coverage, equiv,
+  mutants, gatesim) passed.
+- The clock trace of gse-final-5 (`make clock-trace`, runs/gse-final.rst) shows where the insertion builds up:
+  the taps are reached at 358 to 462 ps, over the cap before any leaf, because the trunk's third net and the
+  H-tree's crossbar are routed 2.6 and 2.8 times their pins' distance, round the crowded middle of M6 by the die's
+  bottom edge; the global router, seeing them without their wide rule, gave them those guides. Below the taps, three
+  or four buffer levels and up to three balancing delay cells add 180 to 280 ps, and the split north-west quadrant's
+  second tap stands 40 to 70 um from its leaves.
 - Two mutants survive (28 of 30 are caught, above the bar of 26, run rtl-change-1): the recent-bank eviction
   changes only the order of requests, which the specification leaves free, and one clock-gate enable changes only
   power. No port shows them. Two others that survived on the new netlist (the merge's lane-hit flag and one bit of
@@ -175,7 +179,9 @@ each with a `-selftest` twin that must see it fail: `make scan-shift` (a pattern
 Verilator), `make reset-sim` (Icarus from all-unknown, no control output unknown after reset), `make clock-report`
 (insertion and skew at SS with the grade, 350 ps and 80 ps), `make clock-layers` (every clock net above the leaves
 on M6 and M7 only), `make cell-share` (SLVT share at most 25%, and utilization). scripts/read_to_line.py prints the
-bench's read-to-line figures from the sign-off report.
+bench's read-to-line figures from the sign-off report. `make clock-trace TRACE_SINKS='...' CHECK_SPEF=...` is a
+diagnostic, not a check: it prints the clock path to each named sink, stage by stage, with each net's wire delay and
+routed length per layer.
 
 ## Layout of the repository
 
