@@ -101,3 +101,38 @@ What was not checked
 - Gate clusters of 12 crashed the tree builder (an assertion in its sink clustering) on a 16-tap net with 11 gates.
   That variant was run again with clusters of 8.
 - The next pass takes the second-tap tree, the corrected rule with a legal width, and a routed measurement.
+
+Taps at their sinks' mean place (gse-cts-13, gse-balance-9)
+-----------------------------------------------------------
+
+The clock trace of gse-final-5 (runs/gse-final.rst) found the split north-west quadrant's second tap at the
+quadrant's centre (x = 84.8 um) and its leaves 40 to 70 um east of it. The seventh pass's tree stage (commit
+3656493) puts every tap at the mean place of its sinks instead. Its tree and balancing stages were run on the sixth
+pass's placement (gse-place-9) in a build folder of their own, and clock_report.tcl was run on both balanced
+databases without an extraction (clock wires estimated as M6, as the tree stage does), so the figures compare the
+trees, not the routed clock:
+
+.. code-block:: text
+
+   tap                       sinks   mean place (um)    quadrant centre (um)
+   clock_tap_west_south        840   (107.3,  47.9)     (84.8,  54.5)
+   clock_tap_west_north_1      355   ( 49.1, 168.6)     (84.8, 155.0)
+   clock_tap_west_north_2      634   (125.1, 167.1)     (84.8, 155.0)
+   clock_tap_east_south       4375   (250.7,  55.0)     (232.8, 54.5)
+   clock_tap_east_north       2839   (253.6, 162.5)     (232.8, 155.0)
+
+=========================  ==========================  ==========================
+figure                     gse-balance-8 (centres)     gse-balance-9 (mean places)
+=========================  ==========================  ==========================
+insertion max, estimated   452.9 ps                    459.2 ps
+insertion min              396.6 ps                    413.9 ps
+skew                       56.4 ps                     45.3 ps
+setup at SS after repair   -88.8 ps (TNS -3.0 ns)      -86.9 ps (TNS -3.3 ns)
+hold                       -79.5 ps                    -87.6 ps
+standard cells             181,938 (balance area)      182,156
+=========================  ==========================  ==========================
+
+At the tree's own estimate the move takes 11 ps of skew off and adds 6 ps of insertion, since the H-tree's arms to
+the moved taps are longer; setup is the same within 2 ps. The estimate counts no detour, so what the move gains in
+routed leaf wires is not known until a routed run. The trace's larger finding, the trunk's detour, is not touched
+by this stage: the seventh pass's straight trunk guides act in the detailed routing and ECO stages.

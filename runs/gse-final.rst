@@ -328,3 +328,13 @@ Its slew repair ran on the parasitics of gse-droute-5, and the nets it changed w
 new routes made slow stands here. The trunk and H-tree routes are as detoured as before (clock_trunk_3_output has
 M6 166.2 um and M7 242.6 um), since the ECO's global route gave them the same kind of guides; the clock's
 input to clock_branch_west has a slew of 509 ps before the ECO (eco_before.txt), from that detour.
+
+Re-routing the ECO's one short, stopped (gse-eco-fix-1)
+-------------------------------------------------------
+
+The one marker that gse-eco-5 left, an M6 short between net13066 and net50456, is also the one LVS failure of
+gse-signoff-6. A trial script read gse-eco-5's database, removed the two nets' wires and ran the detailed router
+incrementally on 6 threads, beside the sign-off run. Pin access and track assignment ended without DRT-1231, and
+the first pass had reached 20% with no violation after 6 minutes, when the kernel's out-of-memory killer stopped
+the router at 29.8 GB (the sign-off run held about 13 GB). So the incremental route loads the whole design even for
+two nets, and needs the machine to itself; whether it removes the short is not known.
