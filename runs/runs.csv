@@ -69,3 +69,6 @@ gse-droute-5,2026-12-21,30fc5d0,droute (10 passes; trunk at its 0.16 um rule),,,
 gse-final-5,2026-12-21,30fc5d0,final on gse-droute-5 without the ECO,-566.3,-591860,-157.1,,0,33410,197247
 gse-eco-5,2026-12-21,30fc5d0,eco on gse-droute-5 (detailed route afresh: 15 passes),,,,,1,,
 gse-final-6,2026-12-21,30fc5d0,final on gse-eco-5 (make signoff),-561.7,-587294,-138.2,,1,33730,194210
+gse-cts-13,2026-12-22,3656493,cts (taps at their sinks' mean place; on gse-place-9),,,,,,,
+gse-balance-9,2026-12-22,3656493,balance on gse-cts-13,-86.9,-3296,-87.6,,,32203,182156
+gse-eco-fix-1,2026-12-22,ee310c4,trial incremental re-route of gse-eco-5's short (stopped by the out-of-memory killer),,,,,,,

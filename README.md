@@ -138,6 +138,12 @@ Open:
   bottom edge; the global router, seeing them without their wide rule, gave them those guides. Below the taps, three
   or four buffer levels and up to three balancing delay cells add 180 to 280 ps, and the split north-west quadrant's
   second tap stands 40 to 70 um from its leaves.
+- The flow at this commit carries the seventh pass's changes, which have not been run past the tree stage: straight
+  guides for the trunk and H-tree nets before detailed routing and again in the ECO stage (flow/trunk_guides.tcl),
+  taps at their sinks' mean place (11 ps less skew and 6 ps more insertion at the tree's estimate, gse-balance-9),
+  and an incremental ECO route that also reroutes the nets of cells next to changed ones and retries on DRT-1231.
+  The figures in the table come from the flow of commit 30fc5d0. A trial incremental re-route of gse-eco-5's one
+  short was stopped by the out-of-memory killer at 29.8 GB beside the sign-off run (gse-eco-fix-1).
 - Two mutants survive (28 of 30 are caught, above the bar of 26, run rtl-change-1): the recent-bank eviction
   changes only the order of requests, which the specification leaves free, and one clock-gate enable changes only
   power. No port shows them. Two others that survived on the new netlist (the merge's lane-hit flag and one bit of
