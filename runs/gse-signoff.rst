@@ -216,3 +216,54 @@ before the machine was shut down:
 Timing, routing, IR drop, DRC, LVS and the later groups had not ended, and the run gave no verdict. The shutdown
 also took the build folder, so gse-final-4's database and GDS are gone and the sixth pass rebuilds from synthesis
 on commit 30fc5d0. Gate-level simulation passes on the fifth pass's final netlist, as it did on the third.
+
+Whole sign-off of the sixth pass, cut off at the session's end (gse-signoff-6)
+------------------------------------------------------------------------------
+
+`make signoff SIGNOFF_FLAGS="--record -j 14"` at commit bd08013 (flow of commit 30fc5d0), on gse-final-6, started
+at 22:43 and had not ended when the working session ended, about four and a half hours later. Its checks, in the
+order they ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2
+   PASS  design       14 of 14
+   PASS  size         2 of 2
+   PASS  bench        16 of 16
+   PASS  structure    7 of 7
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3
+   PASS  equiv        6 of 6      compared with scan_en = 0; 495 of 78,403 points on 20,000 random cycles
+   PASS  mutants      2 of 2      survivors 17 and 20
+   PASS  gatesim      24 of 24
+   PASS  rtl          7 of 7
+   PASS  placement    4 of 4
+   FAIL  lvs          6 of 7      shorts: 1, net13066 to net50456
+   PASS  grid         7 of 7
+   PASS  parasitics   3 of 3
+   PASS  corners      11 of 11
+   PASS  power        4 of 4
+   PASS  crossings    7 of 7
+
+The short is the one marker that the ECO stage's route left (gse-eco-5), on M6 at (148.45, 122.62), at the west
+edge of the index buffer SRAM. The timing group's six STA runs had ended by 00:25, and its per-pin audit of the
+shift mode at SS had run for more than 75 minutes, with the func mode at SS still to come, so the slack, clocks,
+electrical, sdc, constrained and exceptions checks, and the drc, ir, routing, macros and record checks, gave no
+result, and the run no verdict.
+
+The DRC check's 143 windows had ended by 23:30, and its marker file (drc/violations.txt in the run's folder) lists
+80,966 markers, against two of V1.S.2 in the same number of windows on the fifth pass (gse-signoff-4). Counted by
+rule from that file:
+
+.. code-block:: text
+
+   38291 V5.M6.AUX.2      9264 V4.M5.AUX.2      5447 LIG.S.4-5       1435 V7.M8.AUX.2      445 V0.S.1
+   11871 M4.S.5           5555 M1.S.2           4370 V2.M3.AUX.2     1139 V1.S.4            127 M1.S.6
+    2893 M5.S.5             37 V6.M7.AUX.2        26 GATE.ACTIVE.S.4   23 M4.S.4             23 M4.S.3
+      18 LIG.LISD.S.7        2 V1.S.2
+
+They are spread over the whole die, in every window. V5.M6.AUX.2 asks that a V5 cut be exactly as wide as the M6
+across it; the power grid's M5-to-M8 stacks (VIA56_6_1 in the DEF) have M6 pads 46 nm wide round 24 nm cuts, six
+cuts a stack, which would give markers of that kind at every stack. That is a reading of the DEF, not a traced
+marker. The rules of the cells' own layers (GATE.ACTIVE, LIG, V0, M1) have not been traced either. The check's
+own verdict on the markers was not printed, so which of them it counts is not known from this run.

@@ -21,8 +21,8 @@ Function figures come from `signoff run --only lock,design,bench,mutants,coverag
 sixth pass (flow of commit 30fc5d0) was rebuilt from synthesis after the machine that held the fifth pass's build
 was replaced; its figures stand in the table with their runs: placement gse-place-9, balanced tree gse-balance-8,
 global route gse-groute-12, detailed route gse-droute-5, and the ECO stage gse-eco-5 and final stage gse-final-6,
-both run by `make signoff` at commit bd08013. The sign-off run of that `make signoff` (gse-signoff-6) is under way
-at this commit. Figures not yet measured on the sixth pass come from the fifth, on that RTL, at 40% starting utilization: placement gse-place-8, the tree and its
+both run by `make signoff` at commit bd08013. The sign-off run of that `make signoff` (gse-signoff-6) had not
+reached its verdict when the working session ended (see Status). Figures not yet measured on the sixth pass come from the fifth, on that RTL, at 40% starting utilization: placement gse-place-8, the tree and its
 balancing gse-cts-11 and gse-balance-7 (flow of commit 6152047), global route gse-groute-11, detailed route
 gse-droute-4, the ECO stage gse-eco-4 and the final stage gse-final-4 (flow of commit e002f3f, both run by `make
 signoff`), and, for the groups not yet judged on gse-final-4, from gse-signoff-4, `signoff run signoff/gse.toml -D
@@ -53,11 +53,11 @@ below.
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops, 2,783 cycles) | met | gse-final-6, 30fc5d0 |
 | four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-6, 30fc5d0 |
 | clock layers above the leaves | M6 and M7 only | all 4,842 nets have some wire below M6 | missed | gse-final-6, 30fc5d0 |
-| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | met | gse-signoff-4, gse-final-3 |
-| DRC, kit deck, sampled | clean | 2 markers of V1.S.2 in 143 windows, no other rule | missed | gse-signoff-4, gse-final-3 |
+| LVS | clean | 1 short, net13066 to net50456, the ECO route's one marker (metal and vias traced to the cells' pins; the kit has no LVS deck); clean on gse-final-3 (gse-signoff-4) | missed | gse-signoff-6, 30fc5d0 |
+| DRC, kit deck, sampled | clean | 80,966 markers of 17 rules in the 143 windows, read from the check's marker file; the check's verdict was not reached (2 markers of V1.S.2 on gse-final-3 in gse-signoff-4) | missed | gse-signoff-6, 30fc5d0 |
 | crossings | every crossing listed and of its scheme | all pass (the pending row for the former miss is removed) | met | gse-signoff-4, gse-final-3 |
 | IR drop, static | at most 3% | VDD 1.47% (10.3 mV), VSS 1.50% (10.5 mV), fed at the M9 pins (6.62% and 4.22% on the fourth pass's sparser grid) | met | gse-signoff-4, gse-final-3 |
-| full sign-off | SIGNOFF PASS | not signed off; no run has judged every group of one build: gse-signoff-5, the whole run of `make signoff` on gse-final-4, passed nine groups and was cut off with the machine's shutdown, which also took the build (see Status) | missed | gse-signoff-1 to 5 |
+| full sign-off | SIGNOFF PASS | not signed off; no run has judged every group of one build: gse-signoff-6, the whole run of `make signoff` on gse-final-6, passed 16 groups, failed lvs on one short, and was cut off at the session's end during the timing group's audit (see Status); gse-signoff-5 was cut off by the machine's shutdown | missed | gse-signoff-1 to 6 |
 
 ## Status
 
@@ -128,22 +128,30 @@ Open:
 - Detailed routing stops after 15 search-and-repair passes, to bound a pass. The third pass left 8 violations, the
   fourth converged after 10 passes, the fifth left one, and the sixth converged after 10 (gse-droute-5).
 - The sixth pass reached GDS by `make signoff` at commit bd08013 (flow of commit 30fc5d0), continuing from its
-  detailed route since every earlier stage's inputs were unchanged: the ECO stage (gse-eco-5, about 2 h 50 min, of which
-  the detailed route afresh took 2 h 31 min) and the final stage (gse-final-6). Its sign-off run (gse-signoff-6)
-  is under way at this commit; its first nine groups (lock, design, size, bench, structure, coverage, equiv,
-  mutants, gatesim) passed.
+  detailed route since every earlier stage's inputs were unchanged: the ECO stage (gse-eco-5, about 2 h 50 min, of
+  which the detailed route afresh took 2 h 31 min) and the final stage (gse-final-6). Its sign-off run
+  (gse-signoff-6, runs/gse-signoff.rst) did not reach its verdict before the working session ended: the timing
+  group's per-pin audit took over 75 minutes for the shift mode at SS alone, and the func mode at SS was still to
+  come. Before that it had passed lock, design, size, bench, structure, coverage, equiv, mutants, gatesim, rtl,
+  placement, grid, parasitics, corners, power and crossings, and failed lvs on one short, the one marker the ECO's
+  route left (net13066 to net50456 on M6). Its DRC windows had ended, and their marker file lists 80,966 markers
+  of 17 rules in the 143 sampled windows (V5.M6.AUX.2 38,291, M4.S.5 11,871, V4.M5.AUX.2 9,264, M1.S.2 5,555,
+  LIG.S.4-5 5,447 and others), where the fifth pass's gse-signoff-4 had read two; the check's own verdict on them
+  was not printed. The stage scripts at this commit are those of that flow, so `make signoff` on the same build
+  reruns only the sign-off run.
 - The clock trace of gse-final-5 (`make clock-trace`, runs/gse-final.rst) shows where the insertion builds up:
   the taps are reached at 358 to 462 ps, over the cap before any leaf, because the trunk's third net and the
   H-tree's crossbar are routed 2.6 and 2.8 times their pins' distance, round the crowded middle of M6 by the die's
   bottom edge; the global router, seeing them without their wide rule, gave them those guides. Below the taps, three
   or four buffer levels and up to three balancing delay cells add 180 to 280 ps, and the split north-west quadrant's
   second tap stands 40 to 70 um from its leaves.
-- The flow at this commit carries the seventh pass's changes, which have not been run past the tree stage: straight
-  guides for the trunk and H-tree nets before detailed routing and again in the ECO stage (flow/trunk_guides.tcl),
-  taps at their sinks' mean place (11 ps less skew and 6 ps more insertion at the tree's estimate, gse-balance-9),
-  and an incremental ECO route that also reroutes the nets of cells next to changed ones and retries on DRT-1231.
-  The figures in the table come from the flow of commit 30fc5d0. A trial incremental re-route of gse-eco-5's one
-  short was stopped by the out-of-memory killer at 29.8 GB beside the sign-off run (gse-eco-fix-1).
+- The seventh pass's flow changes are in commit 3656493 (merged in 3864551 and taken back out of the stage
+  scripts in 1722a6b, so that the sixth pass's build stays current until its sign-off verdict): straight guides
+  for the trunk and H-tree nets before detailed routing and again in the ECO stage (flow/trunk_guides.tcl), taps at
+  their sinks' mean place (11 ps less skew and 6 ps more insertion at the tree's estimate, gse-balance-9), and an
+  incremental ECO route that also reroutes the nets of cells next to changed ones and retries on DRT-1231. None of
+  them has been run past the tree stage. A trial incremental re-route of gse-eco-5's one short was stopped by the
+  out-of-memory killer at 29.8 GB beside the sign-off run (gse-eco-fix-1).
 - Two mutants survive (28 of 30 are caught, above the bar of 26, run rtl-change-1): the recent-bank eviction
   changes only the order of requests, which the specification leaves free, and one clock-gate enable changes only
   power. No port shows them. Two others that survived on the new netlist (the merge's lane-hit flag and one bit of
