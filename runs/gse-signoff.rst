@@ -252,18 +252,23 @@ electrical, sdc, constrained and exceptions checks, and the drc, ir, routing, ma
 result, and the run no verdict.
 
 The DRC check's 143 windows had ended by 23:30, and its marker file (drc/violations.txt in the run's folder) lists
-80,966 markers, against two of V1.S.2 in the same number of windows on the fifth pass (gse-signoff-4). Counted by
-rule from that file:
+80,966 markers: 2 of V1.S.2, at (69.55, 106.01) and (51.08, 168.11), and 80,964 in 16 other rules (V5.M6.AUX.2
+38,291, M4.S.5 11,871, V4.M5.AUX.2 9,264, M1.S.2 5,555, LIG.S.4-5 5,447 and fewer of eleven more).
+
+DRC of the sixth pass before its ECO (gse-signoff-drc-1)
+--------------------------------------------------------
+
+`signoff run signoff/gse.toml -D build=build/gse-noeco --only drc --out build/signoff-drc-noeco -j 8`, with the
+configuration of commit 6d603c4, on gse-final-5, beside gse-signoff-6, to see whether the markers above came from
+the ECO stage. In 27 minutes:
 
 .. code-block:: text
 
-   38291 V5.M6.AUX.2      9264 V4.M5.AUX.2      5447 LIG.S.4-5       1435 V7.M8.AUX.2      445 V0.S.1
-   11871 M4.S.5           5555 M1.S.2           4370 V2.M3.AUX.2     1139 V1.S.4            127 M1.S.6
-    2893 M5.S.5             37 V6.M7.AUX.2        26 GATE.ACTIVE.S.4   23 M4.S.4             23 M4.S.3
-      18 LIG.LISD.S.7        2 V1.S.2
+   OPEN  drc          3 of 4
+         fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances' at (69.55, 106.01) and
+              (51.08, 168.11) [open]
+         note: the deck ran on 143 of the die's 714 windows
+         note: 77419 markers lie in 16 rules that stock blocks break too, and are not judged
 
-They are spread over the whole die, in every window. V5.M6.AUX.2 asks that a V5 cut be exactly as wide as the M6
-across it; the power grid's M5-to-M8 stacks (VIA56_6_1 in the DEF) have M6 pads 46 nm wide round 24 nm cuts, six
-cuts a stack, which would give markers of that kind at every stack. That is a reading of the DEF, not a traced
-marker. The rules of the cells' own layers (GATE.ACTIVE, LIG, V0, M1) have not been traced either. The check's
-own verdict on the markers was not printed, so which of them it counts is not known from this run.
+So the route before the ECO has the same two V1.S.2 markers as gse-final-6's marker file, and about as many of the
+16 rules that the check does not judge; the ECO stage did not add them. The open items keep the V1.S.2 row only.

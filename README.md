@@ -54,7 +54,7 @@ below.
 | four-state reset, control outputs, final netlist | none unknown | 12 of 12 known | met | gse-final-6, 30fc5d0 |
 | clock layers above the leaves | M6 and M7 only | all 4,842 nets have some wire below M6 | missed | gse-final-6, 30fc5d0 |
 | LVS | clean | 1 short, net13066 to net50456, the ECO route's one marker (metal and vias traced to the cells' pins; the kit has no LVS deck); clean on gse-final-3 (gse-signoff-4) | missed | gse-signoff-6, 30fc5d0 |
-| DRC, kit deck, sampled | clean | 80,966 markers of 17 rules in the 143 windows, read from the check's marker file; the check's verdict was not reached (2 markers of V1.S.2 on gse-final-3 in gse-signoff-4) | missed | gse-signoff-6, 30fc5d0 |
+| DRC, kit deck, sampled | clean | 2 markers of V1.S.2 in 143 windows, at the same places before and after the ECO; the check does not judge 16 rules that stock blocks break too (77,419 markers) | missed | gse-signoff-drc-1 on gse-final-5, 30fc5d0; gse-signoff-6's marker file |
 | crossings | every crossing listed and of its scheme | all pass (the pending row for the former miss is removed) | met | gse-signoff-4, gse-final-3 |
 | IR drop, static | at most 3% | VDD 1.47% (10.3 mV), VSS 1.50% (10.5 mV), fed at the M9 pins (6.62% and 4.22% on the fourth pass's sparser grid) | met | gse-signoff-4, gse-final-3 |
 | full sign-off | SIGNOFF PASS | not signed off; no run has judged every group of one build: gse-signoff-6, the whole run of `make signoff` on gse-final-6, passed 16 groups, failed lvs on one short, and was cut off at the session's end during the timing group's audit (see Status); gse-signoff-5 was cut off by the machine's shutdown | missed | gse-signoff-1 to 6 |
@@ -134,10 +134,9 @@ Open:
   group's per-pin audit took over 75 minutes for the shift mode at SS alone, and the func mode at SS was still to
   come. Before that it had passed lock, design, size, bench, structure, coverage, equiv, mutants, gatesim, rtl,
   placement, grid, parasitics, corners, power and crossings, and failed lvs on one short, the one marker the ECO's
-  route left (net13066 to net50456 on M6). Its DRC windows had ended, and their marker file lists 80,966 markers
-  of 17 rules in the 143 sampled windows (V5.M6.AUX.2 38,291, M4.S.5 11,871, V4.M5.AUX.2 9,264, M1.S.2 5,555,
-  LIG.S.4-5 5,447 and others), where the fifth pass's gse-signoff-4 had read two; the check's own verdict on them
-  was not printed. The stage scripts at this commit are those of that flow, so `make signoff` on the same build
+  route left (net13066 to net50456 on M6). Its DRC windows had ended, and their marker file holds the same two V1.S.2
+  markers that a DRC-only run on the route before the ECO judged open (gse-signoff-drc-1), besides markers in 16
+  rules that stock blocks break too, which the check does not judge. The stage scripts at this commit are those of that flow, so `make signoff` on the same build
   reruns only the sign-off run.
 - The clock trace of gse-final-5 (`make clock-trace`, runs/gse-final.rst) shows where the insertion builds up:
   the taps are reached at 358 to 462 ps, over the cap before any leaf, because the trunk's third net and the
