@@ -68,15 +68,18 @@ reset now comes from its last stage, for the crossings report of gse-signoff-3 (
 Closed: the specification and plan (doc/), the two protocol models, the full RTL at LANES 2 with the review cases
 R1 to R21 tested, the self-checking bench with mutants and coverage (both in CI), the constraints by mode with the
 grade script, and the flow from synthesis to GDS, with the project's scan shift, reset, clock, layer and cell-share
-checks and their self-tests. The third, fourth and fifth passes reached routed, filled databases and GDS. The
-fifth pass (gse-final-3) passes crossings, structure, equivalence and placement in the sign-off, and the scan shift
-and reset simulation.
+checks and their self-tests. The third to sixth passes reached routed, filled databases and GDS; the sixth
+(gse-final-6) did so by one `make signoff`, continued from its detailed route, and passes 16 of the sign-off's
+groups (gse-signoff-6, among them crossings, structure, equivalence, gate-level simulation, placement, grid and
+power), the scan shift and the reset simulation.
 
 Open:
 
 - The design is not signed off, and no single `signoff run` has yet judged every group on one build. The timing
-  group alone takes close to three hours on this design, since its per-pin audit runs one mode and corner at a time
-  on one thread, so a whole run is three to four hours. The sixth pass took 63 minutes from synthesis to placement,
+  group alone takes three hours or more on this design, since its per-pin audit runs one mode and corner at a time
+  on one thread, so a whole run is four hours or more (gse-signoff-6 had run four and a half when it was cut off).
+  The next step is `make signoff SIGNOFF_FLAGS="--record -j 14"` on the sixth pass's build, which at this commit
+  reruns only the sign-off run. The sixth pass took 63 minutes from synthesis to placement,
   48 for the tree and its balancing and 100 for the global route (gse-place-9 to gse-groute-12), and detailed
   routing, the ECO stage and the final stage take about three hours more, so one `make signoff` from a clean
   checkout runs longer than a working session on this machine, and none has reached its verdict yet. The whole
