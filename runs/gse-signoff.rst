@@ -244,12 +244,21 @@ order they ended:
    PASS  corners      11 of 11
    PASS  power        4 of 4
    PASS  crossings    7 of 7
+   OPEN  electrical   7 of 13     slew, func and shift: 3,754 pins over at SS, 2,040 at TT, 1,797 at FF; worst
+                                  wire20433/A 665.5 ps at SS (limit 100)
+   OPEN  slack        26 of 36    setup func SS -561.7 ps, u_coalescer.u_input.head[59] into
+                                  g_entry[15].u_entry.held, 3,878 of 53,001 endpoints, 557.2 ns in all;
+                                  setup func TT -90.2 ps (18 endpoints);
+                                  hold SS -75.7 ps (506 endpoints), TT -99.6 ps (1,415), FF -130.3 ps (2,889,
+                                  109.5 ns in all), u_wcb.g_entry_line[54].line[19] into u_wcb.retire_hit[54],
+                                  both modes; output hold FF -10.4 ps at host_rd_data[511] (214 of 1,199 outputs)
 
-The short is the one marker that the ECO stage's route left (gse-eco-5), on M6 at (148.45, 122.62), at the west
+Electrical and slack are OPEN because their open items stood in the list; their figures are the sixth pass's, and
+replace the third pass's (gse-signoff-2) in the open items. The short is the one marker that the ECO stage's route left (gse-eco-5), on M6 at (148.45, 122.62), at the west
 edge of the index buffer SRAM. The timing group's six STA runs had ended by 00:25, and its per-pin audit of the
-shift mode at SS had run for more than 75 minutes, with the func mode at SS still to come, so the slack, clocks,
-electrical, sdc, constrained and exceptions checks, and the drc, ir, routing, macros and record checks, gave no
-result, and the run no verdict.
+shift mode at SS had run for 74 minutes (00:28 to 01:42), and that of the func mode at SS had started, so the
+clocks, sdc, constrained and exceptions checks, and the drc, ir, routing, macros and record checks, gave no result
+before the session ended, and the run no verdict.
 
 The DRC check's 143 windows had ended by 23:30, and its marker file (drc/violations.txt in the run's folder) lists
 80,966 markers: 2 of V1.S.2, at (69.55, 106.01) and (51.08, 168.11), and 80,964 in 16 other rules (V5.M6.AUX.2

@@ -44,8 +44,8 @@ below.
 | placed cells (fill and taps aside) | about 50,000 (estimate) | 194,210 routed | missed | gse-final-6, 30fc5d0 |
 | clock insertion at SS, aged | at most 350 ps | 751.4 ps routed and extracted, trunk at its 0.16 um rule (740.7 ps before the ECO in gse-final-5); the taps are reached at 358 to 462 ps, since the trunk's third net and the H-tree's crossbar detour by the die's bottom edge | missed | gse-final-6, 30fc5d0 |
 | clock skew at SS, aged | at most 80 ps | 206.6 ps routed and extracted (205.1 ps before the ECO in gse-final-5) | missed | gse-final-6, 30fc5d0 |
-| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -88.8 ps after the tree; -450.8 ps on the global route; -561.7 ps routed after the ECO (TNS -587.3 ns, final-stage report, not the sign-off); sign-off -609.2 ps on the third pass | missed | gse-balance-8, gse-groute-12 and gse-final-6, 30fc5d0; gse-signoff-2 |
-| hold at SS and FF | 0 ps | -138.2 ps routed after the ECO (TNS -127.0 ns, final-stage report; -157.1 ps before it in gse-final-5), the ECO's hold repair stopping at its cap of 604 buffers; sign-off -91.8 ps on the third pass | missed | gse-final-6, 30fc5d0; gse-signoff-2 |
+| setup at SS with aging | at least -62 ps after the tree, 0 at sign-off | -88.8 ps after the tree; -450.8 ps on the global route; sign-off -561.7 ps routed after the ECO (3,878 of 53,001 endpoints, 557.2 ns in all; -90.2 ps at TT) | missed | gse-balance-8, gse-groute-12 and gse-signoff-6 on gse-final-6, 30fc5d0 |
+| hold at SS and FF | 0 ps | sign-off -75.7 ps at SS (506 endpoints), -130.3 ps at FF (2,889 endpoints, 109.5 ns in all), -10.4 ps at the host read data outputs at FF; the ECO's hold repair stopped at its cap of 604 buffers | missed | gse-signoff-6 on gse-final-6, 30fc5d0 |
 | SLVT share | at most 25% of cells | 19.39% (37,651 of 194,210) | met | gse-final-6, 30fc5d0 |
 | utilization, routed | | 52.17% of the core | | gse-final-6, 30fc5d0 |
 | global route overflow | none before detailed route | 673 edges after 15 passes (366 on M6), with the trunk's rule off for the global router only (611 in gse-groute-11) | missed | gse-groute-12, 30fc5d0 |
@@ -102,14 +102,13 @@ Open:
   (gse-final-5), so the wide rule alone does not bring the tree back. The fifth pass had taken the rule off
   before routing, and its trunk and H-tree ran at the default width. What limits the tree even with the wide rule is
   the trunk and H-tree's routes (next item); ten tree variants before it are in runs/gse-clock-attempts.rst.
-- Timing, routed, by the final stage's own report on its extraction (gse-final-3): setup -511.9 ps (TNS -491.4 ns)
-  at SS, from a coalescer entry's burst register into request_line, and hold -85.8 ps (TNS -49.6 ns), between
-  registers across the die, which follows the skew above. The nets of the worst path came out four to five times
-  the wire capacitance of the placement estimate on the global route (gse-groute-9), from detours round the
-  congested middle, and many pins break the slew limit (732.8 ps at the worst). Repair on the global route's
-  parasitics was too slow to use (gse-groute-11), so slew and hold are left to the ECO stage. The sign-off's timing
-  on the third pass: setup -609.2 ps, hold -91.8 ps, 19,754 slew violators, and clock slew at TT of 127 ps at 23
-  clock pins (gse-signoff-2).
+- Timing, routed, in the sign-off of the sixth pass (gse-signoff-6 on gse-final-6): setup -561.7 ps at SS, inside
+  the coalescer and from the read path into the write-combine buffer's read-modify-write pipe across the die; hold
+  -130.3 ps at FF, between write-combine registers, which follows the clock skew of 206.6 ps; 3,754 pins over the
+  slew limit at SS, since the ECO's slew repair ran on the detailed route's parasitics and the nets it changed were
+  routed afresh after it. Setup was -88.8 ps after the tree and -450.8 ps on the global route, whose nets detour
+  round the congested middle (gse-groute-12). Repair on the global route's parasitics was too slow to use
+  (gse-groute-11), so slew and hold are left to the ECO stage.
 - Global routing keeps about 600 overflowed edges after its 15 passes (611 in gse-groute-11, 358 of them on M6),
   in the middle of the die round the index buffer; detailed routing was started regardless, and left one M4
   spacing marker after 15 passes at that SRAM's pin edge (gse-droute-4). OpenROAD's global router applies the
@@ -134,9 +133,10 @@ Open:
   detailed route since every earlier stage's inputs were unchanged: the ECO stage (gse-eco-5, about 2 h 50 min, of
   which the detailed route afresh took 2 h 31 min) and the final stage (gse-final-6). Its sign-off run
   (gse-signoff-6, runs/gse-signoff.rst) did not reach its verdict before the working session ended: the timing
-  group's per-pin audit took over 75 minutes for the shift mode at SS alone, and the func mode at SS was still to
-  come. Before that it had passed lock, design, size, bench, structure, coverage, equiv, mutants, gatesim, rtl,
-  placement, grid, parasitics, corners, power and crossings, and failed lvs on one short, the one marker the ECO's
+  group's per-pin audit took 74 minutes for the shift mode at SS alone, and that of the func mode at SS was still
+  running. Before that it had passed lock, design, size, bench, structure, coverage, equiv, mutants, gatesim, rtl,
+  placement, grid, parasitics, corners, power and crossings, judged slack and electrical open (setup -561.7 ps,
+  hold -130.3 ps at FF, 3,754 slew pins at SS), and failed lvs on one short, the one marker the ECO's
   route left (net13066 to net50456 on M6). Its DRC windows had ended, and their marker file holds the same two V1.S.2
   markers that a DRC-only run on the route before the ECO judged open (gse-signoff-drc-1), besides markers in 16
   rules that stock blocks break too, which the check does not judge. The stage scripts at this commit are those of that flow, so `make signoff` on the same build
