@@ -72,5 +72,5 @@ gse-final-6,2026-12-21,30fc5d0,final on gse-eco-5 (make signoff),-561.7,-587294,
 gse-cts-13,2026-12-22,3656493,cts (taps at their sinks' mean place; on gse-place-9),,,,,,,
 gse-balance-9,2026-12-22,3656493,balance on gse-cts-13,-86.9,-3296,-87.6,,,32203,182156
 gse-eco-fix-1,2026-12-22,ee310c4,trial incremental re-route of gse-eco-5's short (stopped by the out-of-memory killer),,,,,,,
-gse-signoff-6,2026-12-22,30fc5d0,sign-off of make signoff on gse-final-6 (cut off at the session's end in the timing audit; 16 groups passed; lvs failed on 1 short; no verdict),,,,,,,
+gse-signoff-6,2026-12-22,30fc5d0,sign-off of make signoff on gse-final-6 (cut off at the session's end in the timing audit; 16 groups passed; slack and electrical open; lvs failed on 1 short; no verdict),-561.7,-557200,-130.3,,2,33730,194210
 gse-signoff-drc-1,2026-12-22,6d603c4,sign-off drc only on gse-final-5 (open: V1.S.2 2 markers; 77419 markers in 16 rules not judged),,,,,2,,
