@@ -27,8 +27,7 @@ balancing gse-cts-11 and gse-balance-7 (flow of commit 6152047), global route gs
 gse-droute-4, the ECO stage gse-eco-4 and the final stage gse-final-4 (flow of commit e002f3f, both run by `make
 signoff`), and, for the groups not yet judged on gse-final-4, from gse-signoff-4, `signoff run signoff/gse.toml -D
 build=build/gse-noeco --only drc,lvs,crossings,structure,placement,grid,macros,equiv,ir` on gse-final-3 with the
-configuration of commit 0bf91ac and the open items of commit 7f5483a. The sign-off's timing group has not been run on the fourth or fifth pass, so its
-figures are the third pass's (gse-signoff-2 on gse-final-1). Items marked open are listed in `signoff/pending` or
+configuration of commit 0bf91ac and the open items of commit 7f5483a. The sign-off's slack and electrical figures are the sixth pass's (gse-signoff-6); its clock checks were not reached there, so the clock-slew figure is the third pass's (gse-signoff-2 on gse-final-1). Items marked open are listed in `signoff/pending` or
 below.
 
 | target | specification | measured | status | run, commit |
