@@ -287,3 +287,31 @@ no marker at the index buffer SRAM's pin edge, where the fifth pass left its mar
 The ECO stage was not started on this pass within the session, since with the final stage it takes about two
 hours more; the final stage on this route without the ECO (`make final-without-eco`) runs instead, so that the
 sixth pass's tree and layout are measured.
+
+The seventh pass's tree at global route (gse-groute-13)
+-------------------------------------------------------
+
+gse-groute-13 ran the global-route stage of commit 3656493 (the same script as in commit 30fc5d0) on gse-balance-9,
+the seventh pass's tree with its taps at their sinks' mean place, in a build folder of its own, niced below the
+sign-off run gse-signoff-7 that held the machine. Against gse-groute-12, the sixth pass's tree on the same placement:
+
+.. code-block:: text
+
+                                    gse-groute-12      gse-groute-13
+   hold chains, first round         5,629 endpoints    5,889 endpoints, 14,409 delay cells
+   overflowed edges after 15 passes 673 (M6 366)       705 (M6 387, M4 167, M2 108)
+   wire                             2,958,370 um       2,971,421 um
+   setup at SS, test ports low      -450.8 ps          -377.5 ps (TNS -241.1 ns)
+   hold at SS and FF                -62.9 ps           -55.3 ps (TNS -2.1 ns)
+   pins over the slew limit         9,892              9,872
+   cells, area                      197,247, 33,410    198,509, 33,512 um2 (52%)
+
+The taps at their sinks' mean place take 73 ps off the worst setup slack at global route, but the same two
+families of paths lead: u_read_path.decoded_tag[2] on the east side into the write-combine buffer's
+rmw_pipe_line[19] on the west, and the coalescer's entries into its request_line and present registers. On the
+worst path the data takes 1,483 ps (launch at 448 ps, arrival 1,931 ps) through fourteen repeaters that the
+repair strung across the die, so it misses the 1,250 ps period even with ideal clocks; the clock costs another 106
+ps, since the launching flop sits below four balancing delay cells (448 ps) and the capturing one below one
+(343 ps). The cross-die read-to-write-combine path and the coalescer's request selection are therefore the setup
+limit at global route, before any routing of the clock, and neither the tree nor the trunk guides remove them.
+The overflow stays in the congested middle of M6.

@@ -281,3 +281,31 @@ the ECO stage. In 27 minutes:
 
 So the route before the ECO has the same two V1.S.2 markers as gse-final-6's marker file, and about as many of the
 16 rules that the check does not judge; the ECO stage did not add them. The open items keep the V1.S.2 row only.
+
+The V1.S.2 markers traced to cells and nets (gse-final-6)
+---------------------------------------------------------
+
+`python3 scripts/via_trace.py build/gse/final.def` (a diagnostic that judges nothing) read gse-final-6's DEF and
+the kit's cell LEFs: 958,059 V1 cuts, 407,826 of them the cells' own and 550,233 the router's VIA12. It lists 10
+pairs of cuts that share no x or y span and stand under 23 nm apart corner to corner, all of one kind:
+
+.. code-block:: text
+
+   (51.082, 168.111)  gap 4 x 18 nm  cell ICGx8DC_ASAP7_75t_SL u_wcb.g_entry_line\[62\].u_cg.u_icg_split2 | net clock_delay_3656_output
+   (69.550, 106.011)  gap 4 x 18 nm  cell ICGx8DC_ASAP7_75t_SL u_wcb.g_retire_word\[0\].u_cg.u_icg_split4 | net clock_delay_3804_output
+   ... 8 more of the same kind, at the split clock gates of the address generator, index fetch, read path and
+   write-combine buffer
+   pairs of V1 cuts under 23 nm corner to corner: 10
+     cell ICGx8DC_ASAP7_75t_SL + net: 10
+
+The first two are the sign-off run's two markers, at the same places (the window GDS shows the same two cuts). In
+each, the clock gate ICGx8DC's CLK pin carries its own V1 cut at its west end (the LEF's pin shape at x 0.248 to
+0.266 um), and the detailed router reached the pin from M1 and dropped a VIA12 4 nm east and 18 nm north of it,
+for the balancing delay cell that drives the gate's clock (a clock_delay net of the balancing stage). The kit's
+technology LEF does not carry the deck's corner-to-corner rule, so the router does not see it. The deck ran on 143
+of 714 windows, so it sampled 2 of these 10 places; the other 8 have the same geometry and are expected to break
+the same rule where a window falls on them.
+
+The next pass's remedy is in the detailed-route stage, not the design: a V1 routing obstruction over the corner
+zone beside each ICGx8DC CLK pin's own end cuts, so that the router reaches those pins on M2, where the pin already
+has its spine. It has not been written or run yet.
