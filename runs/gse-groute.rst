@@ -315,3 +315,23 @@ ps, since the launching flop sits below four balancing delay cells (448 ps) and 
 (343 ps). The cross-die read-to-write-combine path and the coalescer's request selection are therefore the setup
 limit at global route, before any routing of the clock, and neither the tree nor the trunk guides remove them.
 The overflow stays in the congested middle of M6.
+
+Where the setup slack goes between placement and global route (gse-groute-13)
+-------------------------------------------------------------------------------
+
+On gse-groute-13's database, with the same constraints and the test ports low, the estimate from placement
+(`estimate_parasitics -placement`, the platform's per-micron wire values) reads setup -96.8 ps (TNS -12.6 ns) at
+SS, and the estimate from the global route reads -377.5 ps (TNS -241.1 ns). The worst path above meets by 6.7 ps
+on the placement estimate and misses by 377.5 ps on the global route's: its cells are the same, but their loads
+grow, the BUFx10 wire8734 from 13.2 to 37.8 fF and the AO21x2 after it from 57 to 157 ps. Both estimates use
+about 0.17 fF/um, so the difference is wire length. The global route's guides of the path's nets, summed along
+their long sides (a rough measure that counts overlaps between guides), run 2.3 to 3.4 times the nets' half
+perimeters (net8691 203 um for 60.5 um, _087708_ 132 for 45.5, net20526 121 for 52.2), against 1.31 times over all
+30,614 signal nets of 2 to 10 pins and more than 20 um, of which 2,485 run over twice their half perimeter. The
+critical nets cross the die's congested middle, where the global router sends them round the overflow, so the
+placement stages, which repair and balance on the shorter estimate, do not see the delay that routing adds.
+
+For the next pass this points at the congestion and the cross-die paths, not the tree: space for the nets that
+cross the middle (the index buffer SRAM stands there, and M6 holds the trunk and most of the overflow), and the
+read path's tag placed nearer the write-combine buffer that reads it, or the path cut by a register where the
+specification leaves the latency free. None of these has been tried.
