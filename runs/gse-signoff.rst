@@ -306,6 +306,12 @@ technology LEF does not carry the deck's corner-to-corner rule, so the router do
 of 714 windows, so it sampled 2 of these 10 places; the other 8 have the same geometry and are expected to break
 the same rule where a window falls on them.
 
-The next pass's remedy is in the detailed-route stage, not the design: a V1 routing obstruction over the corner
-zone beside each ICGx8DC CLK pin's own end cuts, so that the router reaches those pins on M2, where the pin already
-has its spine. It has not been written or run yet.
+The next pass's remedy is in the routing stages, not the design: V1 routing obstructions over the four corner
+zones (23 nm square) of each of the ICGx8DC CLK pin's own cuts, set before pin access and taken out again in the
+final stage (flow/pin_keepout.tcl on the seventh pass's branch, commit 4a0184a). Its first trial, gse-groute-13b
+(the global-route stage of gse-groute-13 with the 40,728 keep-outs, on the same tree), gave the same timing and
+overflow as gse-groute-13, and pin access chose the same access points for the gates' CLK pin in the cell's frame
+as without them: all 1,697 on M1, 396 of them at (0.261, 0.189) um, whose VIA12 reaches 4 nm into the north-east
+keep-out of the pin's west cut. Pin access works on each unique cell context and does not take instance
+obstructions into account there, so the keep-outs can act at most in the detailed router, which has not been run
+with them. The remedy is therefore unproven; a stricter one is to make pin access avoid M1 on this pin.

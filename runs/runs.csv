@@ -75,3 +75,4 @@ gse-eco-fix-1,2026-12-22,ee310c4,trial incremental re-route of gse-eco-5's short
 gse-signoff-6,2026-12-22,30fc5d0,sign-off of make signoff on gse-final-6 (cut off at the session's end in the timing audit; 16 groups passed; slack and electrical open; lvs failed on 1 short; no verdict),-561.7,-557200,-130.3,,2,33730,194210
 gse-signoff-drc-1,2026-12-22,6d603c4,sign-off drc only on gse-final-5 (open: V1.S.2 2 markers; 77419 markers in 16 rules not judged),,,,,2,,
 gse-groute-13,2026-12-22,3656493,groute on gse-balance-9 (taps at their sinks' mean place; 15 overflow passes),-377.5,-241082,-55.3,705,,33512,198509
+gse-groute-13b,2026-12-22,4a0184a,groute on gse-balance-9 with V1 keep-outs at the ICGx8DC CLK cuts (pin access unchanged),-377.5,-241082,-55.3,705,,33512,198509

@@ -112,10 +112,13 @@ Open:
   in the middle of the die round the index buffer; detailed routing was started regardless, and left one M4
   spacing marker after 15 passes at that SRAM's pin edge (gse-droute-4). OpenROAD's global router applies the
   clock layers only to nets above the leaves.
-- The kit deck's sampled DRC (143 of the die's 714 windows) fails one rule, V1.S.2, with two markers on the fifth
-  pass at (169.99, 38.51) and (80.46, 22.51), between two V1 cuts with M2 end-caps that the detailed router
-  placed, not yet traced to their nets (gse-signoff-4). The power grid's stacks, denser in the fifth pass, broke no
-  rule.
+- The kit deck's sampled DRC (143 of the die's 714 windows) fails one rule, V1.S.2, with two markers on the sixth
+  pass at (69.55, 106.01) and (51.08, 168.11) (gse-signoff-drc-1, gse-signoff-6). Both lie at the CLK pin of an
+  ICGx8DC clock gate, where the detailed router reached the pin from M1 and dropped its VIA12 4 nm east and 18 nm
+  north of the pin's own V1 cut; the technology LEF does not carry the deck's corner-to-corner rule. gse-final-6's
+  DEF has 10 such places among its 1,697 gates (scripts/via_trace.py, a diagnostic; runs/gse-signoff.rst), so the
+  sampled windows saw 2 of them. V1 keep-outs at those corners (commit 4a0184a on the seventh pass's branch) left
+  pin access's choice unchanged (gse-groute-13b), so that remedy is unproven until a detailed route. The power grid's stacks broke no rule.
 - The clock-layer check fails: all 4,842 clock nets above the leaves have some wire below M6 (gse-final-5; 3,120
   in gse-final-3 and gse-final-4), mostly pieces under a micron where the router reaches the cells' pins.
 - Gate-level simulation passed on the third pass (24 of 24 runs, gse-signoff-bench-2) and has not been run on the
@@ -150,8 +153,13 @@ Open:
   scripts in 1722a6b, so that the sixth pass's build stays current until its sign-off verdict): straight guides
   for the trunk and H-tree nets before detailed routing and again in the ECO stage (flow/trunk_guides.tcl), taps at
   their sinks' mean place (11 ps less skew and 6 ps more insertion at the tree's estimate, gse-balance-9), and an
-  incremental ECO route that also reroutes the nets of cells next to changed ones and retries on DRT-1231. None of
-  them has been run past the tree stage. A trial incremental re-route of gse-eco-5's one short was stopped by the
+  incremental ECO route that also reroutes the nets of cells next to changed ones and retries on DRT-1231. The
+  tree's change reached global route (gse-groute-13): setup -377.5 ps at SS against gse-groute-12's -450.8 ps, hold
+  -55.3 ps, 705 overflowed edges. On that database the placement estimate reads -96.8 ps and the global route's
+  -377.5 ps: the worst paths' nets are routed 2.3 to 3.4 times their half perimeter round the overflow, which lies
+  all in the channel above the index buffer SRAM and at its west pin edge (runs/gse-groute.rst). The next trial
+  puts that SRAM against the top edge (gse-place-10 onwards, not yet judged). The trunk guides and the ECO route
+  have not been run. A trial incremental re-route of gse-eco-5's one short was stopped by the
   out-of-memory killer at 29.8 GB beside the sign-off run (gse-eco-fix-1).
 - Two mutants survive (28 of 30 are caught, above the bar of 26, run rtl-change-1): the recent-bank eviction
   changes only the order of requests, which the specification leaves free, and one clock-gate enable changes only
