@@ -335,3 +335,32 @@ For the next pass this points at the congestion and the cross-die paths, not the
 cross the middle (the index buffer SRAM stands there, and M6 holds the trunk and most of the overflow), and the
 read path's tag placed nearer the write-combine buffer that reads it, or the path cut by a register where the
 specification leaves the latency free. None of these has been tried.
+
+The index buffer against the top edge (gse-place-10 to gse-groute-14)
+----------------------------------------------------------------------
+
+The seventh pass's branch at commit 4973fd0 (the flow of commit 3656493, the V1 keep-outs of commit 4a0184a, which
+changed nothing at global route in gse-groute-13b, and the index buffer SRAM moved against the top edge in the
+middle column, at (148.6, 153.4) um) ran from the floorplan through global route on the sixth pass's synthesized
+netlist, in a build folder of its own, niced below the sign-off run gse-signoff-7. The move follows gse-groute-13's
+congestion report: all of its overflow lay in the 40 um channel above the SRAM and at its west pin edge, and the
+band below it was free.
+
+.. code-block:: text
+
+                                    gse-groute-13 (SRAM at 0.64)   gse-groute-14 (SRAM at the top edge)
+   placement, ideal clocks          -41.3 ps (gse-place-9)         -102.4 ps, TNS -4.9 ns (gse-place-10)
+   balanced tree, placement RC      -86.9 ps (gse-balance-9)       -134.9 ps, TNS -10.9 ns (gse-balance-10)
+   hold chains, first round         5,889 endpoints                5,552 endpoints, 13,864 delay cells
+   overflowed edges after 15 passes 705                            0 (M2 57%, M3 52%, M4 53%, M6 33% used)
+   wire                             2,971,421 um                   2,548,677 um
+   setup at SS, test ports low      -377.5 ps (TNS -241.1 ns)      -196.6 ps (TNS -47.0 ns)
+   hold at SS and FF                -55.3 ps                       -64.2 ps (TNS -1.2 ns)
+   pins over the slew limit         9,872                          5,276
+   cells, area                      198,509, 33,512 um2            194,964, 33,067 um2 (51%)
+   global route                     4,346 s                        2,779 s
+
+The global route has no overflow for the first time on the full design, its wire is 14% shorter, and setup at
+global route is 181 ps better, although placement read 61 ps worse. The read path's tag into the write-combine
+buffer no longer leads; the worst paths are inside the coalescer (its input head into write_entry, and rank_avail
+into request_line), at -189 to -197 ps. Detailed routing has not been run on it.

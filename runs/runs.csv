@@ -76,3 +76,7 @@ gse-signoff-6,2026-12-22,30fc5d0,sign-off of make signoff on gse-final-6 (cut of
 gse-signoff-drc-1,2026-12-22,6d603c4,sign-off drc only on gse-final-5 (open: V1.S.2 2 markers; 77419 markers in 16 rules not judged),,,,,2,,
 gse-groute-13,2026-12-22,3656493,groute on gse-balance-9 (taps at their sinks' mean place; 15 overflow passes),-377.5,-241082,-55.3,705,,33512,198509
 gse-groute-13b,2026-12-22,4a0184a,groute on gse-balance-9 with V1 keep-outs at the ICGx8DC CLK cuts (pin access unchanged),-377.5,-241082,-55.3,705,,33512,198509
+gse-place-10,2026-12-22,4973fd0,place (index buffer SRAM against the top edge),-102.4,-4869,9.0,,,29999,171342
+gse-cts-14,2026-12-22,4973fd0,cts (taps at their sinks' mean place),,,,,,,
+gse-balance-10,2026-12-22,4973fd0,balance,-134.9,-10882,-89.7,,,31798,179209
+gse-groute-14,2026-12-22,4973fd0,groute (15 overflow passes; no overflow left),-196.6,-47013,-64.2,0,,33067,194964
