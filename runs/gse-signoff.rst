@@ -315,3 +315,19 @@ as without them: all 1,697 on M1, 396 of them at (0.261, 0.189) um, whose VIA12 
 keep-out of the pin's west cut. Pin access works on each unique cell context and does not take instance
 obstructions into account there, so the keep-outs can act at most in the detailed router, which has not been run
 with them. The remedy is therefore unproven; a stricter one is to make pin access avoid M1 on this pin.
+
+Whole sign-off of the sixth pass (gse-signoff-7)
+------------------------------------------------
+
+`make signoff SIGNOFF_FLAGS="--record -j 14"` at commit 3b36ece (flow of commit 30fc5d0) on gse-final-6, from
+03:47 to about 10:00; the first whole run to reach its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gse (not signed off): 21 passed; failed: routing; open: drc, lvs, slack, clocks, electrical,
+   goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  routing      4 of 6 items passed, 22121 s fail rules/Short/M6: 1 in /var/cache/gse-build/signoff/gse/routing/violations.txt: net13066 and net50456 at 148.552 122.640 um fail shorts: 1 shorts: net13066 to net50456 on M6 at 148.624 122.640 um 
+
+The project's checks failed clock-report and clock-layers (as in gse-final-6) and passed scan shift, reset
+simulation and the SLVT share. The routing failure and the open clocks items are not yet in signoff/pending;
+they are this run's new misses.
