@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_db $build/groute.odb
-set_thread_count 14
+set_thread_count 10
 # The layers are those of global routing (signals M2 to M7, clocks M6 and M7); the router reaches the cells' M1 pins
 # from M2.
 routing_layers

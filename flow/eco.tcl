@@ -187,7 +187,7 @@ if {[file exists $reports/droute_drc.rpt]} {
     close $report
 }
 puts "eco: $marked nets in the detailed route's markers routed again as well"
-set_thread_count 14
+set_thread_count 10
 set start [clock seconds]
 set tries 0
 set routed 0

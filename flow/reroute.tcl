@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_db $build/eco.odb
-set_thread_count 14
+set_thread_count 10
 routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
