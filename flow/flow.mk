@@ -67,7 +67,7 @@ floorplan macros pins pdn scan global_place place cts balance groute droute eco 
 # The final stage on the detailed route itself, with the ECO and reroute stages left out, in a build folder of its own.
 # It serves when the ECO stage has not finished; `signoff run signoff/gse.toml -D build=$(GSE_BUILD)-noeco` then judges it.
 NOECO_BUILD := $(GSE_BUILD)-noeco
-.PHONY: final-without-eco congestion-map
+.PHONY: final-without-eco congestion-map floorplan-picture
 final-without-eco: $(GSE_BUILD)/droute.odb
 	mkdir -p $(NOECO_BUILD)/logs $(NOECO_BUILD)/reports
 	ln -sfn $(abspath $(GSE_BUILD))/droute.odb $(NOECO_BUILD)/reroute.odb
@@ -112,3 +112,10 @@ check-floorplan-selftest: $(GSE_BUILD)/global_place.odb
 congestion-map: $(GSE_BUILD)/groute.odb
 	$(PYTHON_EXE) flow/congestion_map.py $(GSE_BUILD)/reports/groute_congestion.rpt $(GSE_BUILD)/reports/macros.txt \
 	    $(GSE_BUILD)/reports/floorplan.txt $(GSE_BUILD)/reports/groute_congestion.png
+
+# The floorplan drawn small: macros, the units' regions by their registers, and the clock trunk to the taps
+floorplan-picture: $(GSE_BUILD)/balance.odb
+	PICTURE_ODB=$< PICTURE_DATA=$(GSE_BUILD)/reports/floorplan_picture.txt $(OPENROAD_RUN) flow/floorplan_dump.tcl \
+	    > $(GSE_BUILD)/logs/floorplan_picture.log 2>&1 || (tail -20 $(GSE_BUILD)/logs/floorplan_picture.log; exit 1)
+	$(PYTHON_EXE) flow/floorplan_picture.py $(GSE_BUILD)/reports/floorplan_picture.txt \
+	    $(GSE_BUILD)/reports/floorplan_picture.png

@@ -6,13 +6,14 @@ DRAM row and 64-byte burst, issues column requests to a DDR5 controller, packs g
 lines and merges scattered words in a write-combine buffer. Every word in DRAM carries a SEC-DED (72,64) code. The
 block is one flat level, `gse`, on ASAP7 for the long-life grade at 800 MHz, with nine kit SRAM macros.
 
-![Routed layout](doc/figures/gse_routed_pass8.png)
+![Floorplan](doc/figures/gse_floorplan_52.png)
 
-*Routed layout of the eighth pass, run gse-final-8 (the final stage at commit 0ae50b6 on gse-reroute-1), drawn by
-flow/picture.py with --wires: wires and power straps of the top cell, with the macros' outlines; the write-combine
-macros on the left, the index buffer against the top edge in the middle column, the metadata and assembly register
-files on the right. The sixth and seventh passes' pictures are doc/figures/gse_routed_pass6.png and
-gse_routed_pass7.png, and the placed layout of the second pass (run gse-place-6) is doc/figures/gse_placed.png.*
+*Floorplan of the revised RTL at 52% starting utilization after the balanced clock tree (run gse-balance-15, flow of
+commit 584ed56), drawn by `make floorplan-picture` (flow/floorplan_dump.tcl and flow/floorplan_picture.py): the
+macros, each unit's region as the unit with the most registers in each 6 um square, and the clock from its entry at
+the bottom-left corner through the trunk and the H-tree to the six taps, each buffer joined to its driver by two
+straight pieces. The routed layout of the eighth pass (40% core, run gse-final-8) is
+doc/figures/gse_routed_pass8.png.*
 
 ## Targets and results
 
@@ -132,7 +133,8 @@ again), `make final` (each flow stage, rerun when its inputs' content changes; `
 picture), `make signoff` (the flow to GDS, `signoff run signoff/gse.toml` and every project check below),
 `make signoff-function` (function checks with coverage), `make handoff` (the hand-off views in
 build/gse/handoff, each read back, with the end-of-life timing reports of `make eol-timing`), `make congestion-map`
-(the global route's overflow drawn over the die), `make final-without-eco` (the final stage on the detailed
+(the global route's overflow drawn over the die), `make floorplan-picture` (the README's floorplan picture from
+the balanced tree's database), `make final-without-eco` (the final stage on the detailed
 route, ECO and reroute left out, in build/gse-noeco, judged by `signoff run signoff/gse.toml -D build=build/gse-noeco`). After a change that moves the main figures,
 `make signoff SIGNOFF_FLAGS=--record` writes them to runs/signoff.csv, which the sign-off's record check compares with.
 
