@@ -16,7 +16,9 @@ SIGNOFF_CONFIG := signoff/gse.toml
 # CI
 # The function checks on the RTL, then the flow through global placement with the early sign-off and the
 # floorplan check.
-ci: ci-function ci-flow
+# The function checks and the flow share no files, so they run side by side.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci-function

@@ -71,3 +71,34 @@ What the project controls, and what was cut:
   CI, which runs the flow through global placement.
 - The hand-off's four timing sessions could run two at a time where memory allows; they are serialized now.
 - The sign-off's timing group is the command's own and is not cut by the project.
+
+CI
+--
+
+CI passed in 3,625 s on the landing of commit 85a3d04, against the aim of about 20 minutes. The flow's own logs of
+the revised RTL's 52% build (rev52) give its main parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - synthesis (Yosys, ``time:`` at the end of its log)
+     - 174 s
+   * - floorplan, macros, pins, grid and scan swap
+     - about 1 min
+   * - global placement (``global placement took 2843 s``), with the scan stitch, tie cells and legal placement
+     - about 50 min
+   * - early sign-off on the placed database, floorplan check and its three bad cases
+     - a few minutes
+   * - function checks (lock, design, bench, mutants, coverage), the remainder of the 3,625 s
+     - about 7 min
+
+The global placement alone is over twice the aim. It is timing-driven with four timing passes over about 135,000
+cells, and its first pass spends some 20 minutes rebuffering 112,000 driver pins; placement by wire length took
+about 9 minutes but left 31,000 repair buffers and 40,831 overflowed tracks at global route on the 52% core
+(runs/gse-place-td.rst). CI runs the flow as it is, so its time follows the design's size.
+
+Cut: ``make ci`` now runs the function checks beside the flow (``-j2``), since they share no files, which saves
+their 7 minutes. CI then takes about as long as synthesis and global placement. Not cut: the number of timing
+passes, which would first have to be judged at global route on the 52% core.
