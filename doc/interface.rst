@@ -134,7 +134,8 @@ Handshakes
 
 Every valid/ready pair transfers one beat at a rising edge of ``core_clk`` where both are high. A sender holds valid
 and data stable until the beat is taken. The engine's ready outputs may fall while valid is low or high, and they
-do not depend on the valid input in the same cycle.
+do not depend on the valid input in the same cycle. ``host_wr`` never takes beats in three consecutive cycles, which is
+more than a scatter needs at the rates under Throughput and latency.
 
 The request port is different. The engine presents its best request in every cycle, and a request that is not
 granted may be replaced by another one in the next cycle. A request is taken in a cycle where ``mc_req_valid`` and

@@ -10,10 +10,8 @@ and releases with it.
 Status
 ------
 
-The split rank selection, the two-cycle merge and the rules for clock gates, ports and long routes are in the RTL.
-The burst path for contiguous descriptors is specified below but is not yet in the RTL. Contiguous descriptors
-therefore still run through the element lanes at ``LANES`` elements per cycle, and a dense line or a
-write-combine merge takes ``8 / LANES`` cycles (250 per kcycle at ``LANES`` 2, against 500).
+The split rank selection, the two-cycle merge, the burst path for contiguous descriptors and the rules for clock
+gates, ports and long routes are in the RTL.
 
 Conventions
 -----------
@@ -112,6 +110,12 @@ Owns the port registers of ``host_desc``, ``host_wr``, ``host_rd`` and ``host_cp
 - Each receiver has a registered ready and a two-entry skid buffer with a write and a read pointer. The entry at
   the write pointer is empty whenever the ready is high, so it takes the port data in every such cycle. Its gate
   enable is a register set a cycle ahead, and ``host_desc_valid`` or ``host_wr_valid`` only sets its full flag.
+- ``host_wr_data`` goes to a port register and to nothing else, one flop per pin, and the beat moves into the
+  skid entry at the write pointer in the next cycle. That entry is empty whenever the port register can hold a
+  beat, so it loads in every such cycle and the registered ``wr_port_valid`` only sets its full flag.
+  ``host_wr_ready`` counts the beat in the port register: it is high when an entry is free after this cycle and
+  no beat was taken in this cycle, or when both entries are free. The port therefore never takes beats in three
+  consecutive cycles, and scatter data reaches addr_gen one cycle later than before.
 - The scatter-data read pointer has one copy per 64-bit word of ``wd_data``.
 - Each sender has an ungated output register with a one-hot hold multiplexer, and the port's ready is part of the
   select. A spare register behind it takes the line or completion that arrives while the port stalls, so
@@ -190,6 +194,16 @@ its first element, and the run continues in word order into the next slot where 
 carries the data words of its elements. An unaligned descriptor gives a short first and last bundle, and every
 bundle between them is a whole burst, so each burst of the descriptor is emitted exactly once.
 
+A burst bundle has ``g_burst`` or ``s_burst`` set and only lane 0 valid. Lane 0 holds the first element, and
+``g_count`` or ``s_count`` (1 to 8) gives the run. The run never crosses the burst, so element ``e`` of the run has
+burst word ``waddr[2:0] + e`` and, for a gather, line word ``g_word[0] + e``, in slot ``g_slot[0] + 1`` past word 7.
+
+On a scatter, word ``w`` of beat ``m`` is element ``8m + w`` and lies at burst word ``(w + o) mod 8``, where ``o`` is
+the base's word in its burst. Every beat is therefore rotated by ``o`` as it is taken. Burst words ``o`` and up of a
+bundle come from the beat that the bundle takes, and those below ``o`` from the beat before it, kept rotated in the
+beat register. A bundle takes a beat exactly when its run holds burst word ``o``, so the first bundle takes beat 0
+and the last may take none. Lane bundles rotate by 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 12 52
@@ -207,9 +221,10 @@ bundle between them is a whole burst, so each burst of the descriptor is emitted
      - index_fetch
      - indices in bundles aligned as the elements are; ``ix_flag`` marks an index whose word was uncorrectable
    * - ``g_valid``, ``g_ready``, ``g_lane_valid[LANES]``, ``g_waddr[LANES][33:0]``, ``g_slot[LANES][5:0]``,
-       ``g_word[LANES][2:0]``
+       ``g_word[LANES][2:0]``, ``g_burst``, ``g_count[3:0]``
      - coalescer
-     - gather elements; a bundle may have no valid lane only if every element in it was dropped
+     - gather elements; a bundle may have no valid lane only if every element in it was dropped. ``g_burst``
+       marks a burst bundle of ``g_count`` elements
    * - ``hold_valid``, ``hold_down``, ``hold_line[30:0]``
      - coalescer
      - frontier of a contiguous or strided gather: the burst of the next element to be generated and the
@@ -226,11 +241,12 @@ bundle between them is a whole burst, so each burst of the descriptor is emitted
    * - ``wd_*``
      - host_if
      - scatter data lines
-   * - ``s_valid``, ``s_ready``, ``s_lane_valid[LANES]``, ``s_waddr[LANES][33:0]``, ``s_data[LANES][63:0]``,
-       ``s_last``, ``s_error``
+   * - ``s_valid``, ``s_ready``, ``s_lane_valid[LANES]``, ``s_waddr[LANES][33:0]``, ``s_data[8][63:0]``,
+       ``s_burst``, ``s_count[3:0]``, ``s_last``, ``s_error``
      - wcb
      - scatter elements; the descriptor's last bundle has ``s_last`` (it may have no valid lane) and ``s_error``
-       when the descriptor dropped an element
+       when the descriptor dropped an element. ``s_data`` word ``l`` holds lane ``l``, or in a burst bundle
+       word ``b`` holds burst word ``b``
 
 index_fetch
 ~~~~~~~~~~~
@@ -340,6 +356,13 @@ wait is not merged into. The input stage (head and spare register) loads on its 
 
 A burst bundle is placed in a new entry in one cycle, without the lookup. Such an entry is complete when it is
 written: it takes no further element, the frontier does not hold it, and it is offered at once.
+
+- The bundle passes the lookup cycle unchanged and takes the first free entry in its write cycle, so the table
+  places one burst bundle per cycle.
+- Bank ``b`` holds elements ``(b - g_word[0]) mod 4`` and that plus 4 of the run, so the two write ports of each
+  bank carry the run, and the bank occupancy is known from the word and the count.
+- The entry is allocated closed. A lane bundle never merges into it, neither through its lookup nor by taking the
+  result of the bundle placed last, and an element of a later lane bundle for that burst opens an entry of its own.
 
 Rank selection
 ^^^^^^^^^^^^^^
@@ -482,7 +505,11 @@ wcb and write_path
 wcb holds 64 fully associative lines (``u_data_lo``, ``u_data_hi``), word enables and error flags in flops, and the
 merge register. A completed line goes straight to write_path. A burst bundle of a contiguous scatter is taken into
 the merge register in one cycle, so a whole burst completes there and goes to write_path without a macro cycle.
-Only the partial first and last bursts of such a scatter are held in the macros. A partial line is read from DRAM
+Only the partial first and last bursts of such a scatter are held in the macros. A burst bundle is one line with
+a word mask, made from ``s_waddr[0][2:0]`` and ``s_count`` as it enters the input buffer, and it merges, starts a
+line or retires the merge line as a single lane does. A whole burst that meets an older partial line of its burst
+in the buffer replaces that line, and one that meets a line in read-merge-rewrite waits until the line's write is
+granted, as any line does. A partial line is read from DRAM
 (source 1), merged, and then written. At ``s_last`` every line is flushed. write_path encodes (poisoning flagged
 words), stages four lines, requests their writes (source 0) and sends the data on ``mc_wr`` in grant order. It owns
 the ``mc_wr`` port registers. Between the two, wcb sends lines and end-of-descriptor markers (``wl_valid``,
@@ -499,9 +526,11 @@ Registers and gate enables on the scatter side:
   covers the added cycles.
 - The lines of a bundle are compared with the merge line and with each other as the bundle enters the head
   register, and the results are registered.
-- When a line retires, the state of the write-combine entry that it hits (word enables, index, locked) is
-  registered with it. Until the line's own action, the entry can change only by a release, which clears it, and
-  the registered hit follows that release.
+- When a line retires, only the compare of its line with the 64 entry lines is registered, one bit per entry
+  (``retire_hit``). The hit entry's word enables, index and lock are encoded from that vector in the cycles in
+  which the line acts, so the compare and the encoders lie in different cycles. While the line waits, no entry
+  is allocated (allocation is the line's own action), the victim search passes over the hit entry, and a release
+  clears its bit in the vector, so no re-check is needed. This adds no cycle.
 - The free write-combine entry that the next allocation would take loads ``retire_line`` in every cycle, so the
   entry-line gates are enabled by the registered free-entry pick.
 - In write_path the free staging entry at the tail takes the ``wl_*`` inputs in every cycle, and ``wl_valid`` only
@@ -563,7 +592,8 @@ clock-gate enables, enables formed far from their gates, and wide or long routes
   its place in the tree, and that time comes out of the enable's cycle.
 - A select or pointer that fans out across a wide bus is registered, one-hot where it chooses among more than two
   sources, and replicated per slice of the bus.
-  In this design these are the scatter-data read pointer of host_if (a copy per 64-bit word), and the decode
+  In this design these are the scatter-data read pointer of host_if (a copy per 64-bit word), the copies of
+  ``host_wr_ready`` that open the ``host_wr_data`` port register (a copy per 64-bit word), and the decode
   source select of read_path and the send and spare selects of write_path (a copy per 72-bit codeword).
 - A path that the floorplan makes cross the die gets a register stage about every 60 um where its latency allows.
   The read data for the write-combine merge and for the index buffer crosses from the bottom right to the left
@@ -572,7 +602,9 @@ clock-gate enables, enables formed far from their gates, and wide or long routes
   limit and gets no stage.
 
 The stages delay a read-merge-rewrite line by two cycles on its way to write staging, so its write request and the
-completion of its scatter can come up to two cycles later. Index bursts reach the ring one cycle later. The
-read-to-line path and the timing of every handshake are unchanged.
+completion of its scatter can come up to two cycles later. Index bursts reach the ring one cycle later. The port
+register of ``host_wr_data`` delays scatter data by one cycle on its way to addr_gen, and ``host_wr_ready`` falls
+after two consecutive beats (see host_if). The read-to-line path and the timing of the other handshakes are
+unchanged.
 
 The plan derives the stage spacing and the number of stages on each route.

@@ -1,4 +1,4 @@
-// Element address generator: one descriptor at a time, LANES elements per cycle.
+// Element address generator: one descriptor at a time, LANES elements or one burst per cycle.
 module addr_gen
   import gse_pkg::*;
 #(
@@ -31,6 +31,8 @@ module addr_gen
   output logic [LANES-1:0][33:0]      g_waddr,
   output logic [LANES-1:0][5:0]       g_slot,
   output logic [LANES-1:0][2:0]       g_word,
+  output logic                        g_burst,        // burst bundle: lane 0 holds the first of g_count elements
+  output logic [3:0]                  g_count,
   output logic                        hold_valid,
   output logic                        hold_down,
   output logic [30:0]                 hold_line,
@@ -53,7 +55,9 @@ module addr_gen
   input  logic                        s_ready,
   output logic [LANES-1:0]            s_lane_valid,
   output logic [LANES-1:0][33:0]      s_waddr,
-  output logic [LANES-1:0][63:0]      s_data,
+  output logic [7:0][63:0]            s_data,         // lane l in word l, or burst word b in word b
+  output logic                        s_burst,
+  output logic [3:0]                  s_count,
   output logic                        s_last,
   output logic                        s_error
 );
@@ -84,6 +88,9 @@ module addr_gen
   logic        scatter;
   logic        indexed;
   logic        down;
+  logic        burst;                  // contiguous: one burst bundle per cycle
+  logic [3:0]  run;                    // elements of the current burst bundle
+  logic [2:0]  offset;                 // burst word of element 0, the rotation of a scatter's beats
   logic [16:0] remaining;              // elements not yet generated
   logic [2:0]  word;                   // element number mod 8 of lane 0
   logic [5:0]  slot;                   // assembly slot of lane 0
@@ -118,6 +125,9 @@ module addr_gen
   logic        next_valid;
   logic        next_scatter;
   logic        next_down;
+  logic        next_burst;
+  logic [3:0]  next_run;
+  logic [2:0]  next_offset;
   logic [16:0] next_count;             // elements
   logic [13:0] next_beats;
   logic [33:0] next_base;              // in words
@@ -127,6 +137,8 @@ module addr_gen
   logic        start_indexed;
   logic [16:0] start_count;
   logic [13:0] beats_start;
+  logic [3:0]  first_run;
+  logic        contiguous;
   logic        gclk_next;
 
   assign exec_indexed = exec_desc.kind[1];
@@ -135,6 +147,12 @@ module addr_gen
   assign start_indexed = exec_valid & exec_ready & exec_indexed;
   assign start_count = {1'b0, exec_desc.count} + 17'd1;
   assign beats_start = 14'(exec_desc.count[15:3]) + 14'd1;
+
+  // VL and VS, and VLS or VSS with a stride of one word, take the burst path. The first bundle runs to the end of
+  // the base's burst.
+  assign contiguous = ~exec_desc.kind[0] | (exec_desc.stride[36:3] == 34'd1);
+  assign first_run = (start_count < 17'(4'd8 - {1'b0, exec_desc.base[5:3]})) ? start_count[3:0]
+                                                                            : 4'd8 - {1'b0, exec_desc.base[5:3]};
 
   assign ixs_valid = exec_valid & exec_indexed & ~active & ~next_valid;
   assign ixs_list = exec_desc.stride;
@@ -145,13 +163,19 @@ module addr_gen
   always_ff @(posedge gclk_next) begin
     next_scatter <= exec_desc.kind[2];
     next_down <= exec_desc.kind[0] & exec_desc.stride[36];
+    next_burst <= contiguous;
+    next_run <= first_run;
+    next_offset <= exec_desc.base[5:3];
     next_count <= start_count;
     next_beats <= beats_start;
     next_base <= exec_desc.base[36:3];
     next_stride <= exec_desc.kind[0] ? exec_desc.stride[36:3] : 34'd1;
   end
 
-  assign wrap = ({1'b0, word} + 4'(LANES)) >= 4'd8;
+  logic [3:0] step;                   // elements in this bundle, when it is not the last
+
+  assign step = burst ? run : 4'(LANES);
+  assign wrap = ({1'b0, word} + step) >= 4'd8;
 
   // The lane adders work for the next descriptor once the current one has no further use for them.
   assign prepare = next_valid & (~active | (~indexed & last_bundle));
@@ -182,7 +206,7 @@ module addr_gen
     assign lane_word[l] = position[2:0];
     assign lane_carry[l] = position[3];
     assign lane_slot[l] = slot + 6'(position[3]);
-    assign lane_valid[l] = remaining > 17'(l);
+    assign lane_valid[l] = (remaining > 17'(l)) & (~burst | (l == 0));
     assign lane_drop[l] = lane_valid[l] & indexed & ix_flag[l];
     assign lane_kept[l] = lane_valid[l] & ~lane_drop[l];
     assign lane_line_end[l] = lane_valid[l] & (position[2:0] == 3'd7);
@@ -203,6 +227,10 @@ module addr_gen
       end else if (indexed) begin
         term_base = lane_addr[0];
         term_high = {2'd0, ix_index[l]};
+        term_low = '0;
+      end else if (burst) begin
+        term_base = lane_addr[l];
+        term_high = 34'(run);
         term_low = '0;
       end else begin
         term_base = lane_addr[l];
@@ -235,21 +263,35 @@ module addr_gen
   assign a_kept = lane_kept & ~lane_carry;
   assign b_kept = lane_kept & lane_carry;
 
+  // A burst bundle's run starts at word and continues into the next line past word 7.
+  logic [4:0] run_end;                 // word plus run
+  logic       run_crosses;
+  logic [3:0] run_first;               // elements of the run in line A
+
+  assign run_end = 5'(word) + 5'(run);
+  assign run_crosses = run_end > 5'd8;
+  assign run_first = run_crosses ? 4'd8 - {1'b0, word} : run;
+
   always_comb begin
-    a_count = line_count;
-    b_count = '0;
-    for (int l = 0; l < LANES; l++) begin
-      a_count = a_count + 4'(a_kept[l]);
-      b_count = b_count + 4'(b_kept[l]);
+    if (burst) begin
+      a_count = line_count + run_first;
+      b_count = run - run_first;
+    end else begin
+      a_count = line_count;
+      b_count = '0;
+      for (int l = 0; l < LANES; l++) begin
+        a_count = a_count + 4'(a_kept[l]);
+        b_count = b_count + 4'(b_kept[l]);
+      end
     end
   end
 
   assign a_error = line_error | |(lane_drop & ~lane_carry);
   assign b_error = |(lane_drop & lane_carry);
-  assign b_exists = |(lane_valid & lane_carry);
-  assign a_done = last_bundle | |lane_line_end;
-  assign last_carry = |(lane_last & lane_carry);
-  assign new_line = |lane_line_start;
+  assign b_exists = burst ? run_crosses : |(lane_valid & lane_carry);
+  assign a_done = last_bundle | (burst ? run_end >= 5'd8 : |lane_line_end);
+  assign last_carry = burst ? run_crosses : |(lane_last & lane_carry);
+  assign new_line = burst ? (word == 3'd0) | run_crosses : |lane_line_start;
   assign slot_wait = new_line & open_lines[6];
 
   // BUNDLE ISSUE
@@ -258,21 +300,28 @@ module addr_gen
   logic       li_pend_b;
   logic       li_room;
   logic       scatter_ok;
+  logic       needs_beat;              // the burst bundle holds element 8m of the scatter, which opens beat m
+  logic       burst_take;
 
   // Line information is queued only when the coalescer takes a bundle, so the room check also counts the lines
   // of the bundle that still waits in the output register.
   assign out_free = ~(g_valid & ~g_ready) & ~(s_valid & ~s_ready);
   assign li_room = (li_fill + 3'(li_pend_a) + 3'(li_pend_b)) <= 3'd2;
   assign gather_fire = active & ~scatter & out_free & li_room & ~slot_wait & (~indexed | ix_valid);
-  assign scatter_ok = active & scatter & out_free & beat_valid & (~indexed | ix_valid);
-  assign scatter_fire = scatter_ok & (~b_exists | wd_valid);
+  assign needs_beat = (lane_addr[0][2:0] <= offset) & ({1'b0, offset} < {1'b0, lane_addr[0][2:0]} + run);
+  assign scatter_ok = active & scatter & out_free & (burst | beat_valid) & (~indexed | ix_valid);
+  assign scatter_fire = scatter_ok & (burst ? ~needs_beat | wd_valid : ~b_exists | wd_valid);
   assign fire = gather_fire | scatter_fire;
   assign ix_ready = fire & indexed;
 
   // Beats are taken only while their scatter runs: the beat after the current one when a bundle crosses into
-  // it, and the first beat of the next scatter together with the last bundle that needs no further beat.
-  assign first_beat = next_valid & next_scatter & (~active | (scatter_ok & last_bundle & ~b_exists & ~indexed));
-  assign wd_ready = (active & scatter & (beats_left != 14'd0) & (~beat_valid | (scatter_ok & wrap))) | first_beat;
+  // it, and the first beat of the next scatter together with the last bundle that needs no further beat. On the
+  // burst path a bundle takes the beat that it opens itself, and keeps it rotated for the next bundle.
+  assign first_beat = next_valid & next_scatter & ~next_burst &
+                      (~active | (scatter_ok & last_bundle & (burst ? ~needs_beat : ~b_exists & ~indexed)));
+  assign burst_take = active & scatter & burst & out_free & needs_beat;
+  assign wd_ready = (active & scatter & ~burst & (beats_left != 14'd0) & (~beat_valid | (scatter_ok & wrap))) |
+                    burst_take | first_beat;
   assign take = wd_ready & wd_valid;
 
   // CONTROL STATE
@@ -280,6 +329,7 @@ module addr_gen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+      burst <= 1'b0;
       last_bundle <= 1'b0;
       next_valid <= 1'b0;
       scatter <= 1'b0;
@@ -304,26 +354,28 @@ module addr_gen
         active <= 1'b1;
         scatter <= next_scatter;
         indexed <= 1'b0;
+        burst <= next_burst;
         down <= next_down;
       end else if (start_indexed) begin
         active <= 1'b1;
         scatter <= exec_desc.kind[2];
         indexed <= 1'b1;
+        burst <= 1'b0;
         down <= 1'b0;
       end else if (fire & last_bundle) begin
         active <= 1'b0;
       end
 
       if (switch) begin
-        last_bundle <= (next_count <= 17'(LANES));
+        last_bundle <= next_count <= (next_burst ? 17'(next_run) : 17'(LANES));
       end else if (start_indexed) begin
         last_bundle <= (start_count <= 17'(LANES));
       end else if (fire) begin
-        last_bundle <= (remaining <= 17'(2 * LANES));
+        last_bundle <= burst ? remaining <= 17'(run) + 17'd8 : remaining <= 17'(2 * LANES);
       end
 
       if (fire) begin
-        word <= last_bundle ? 3'd0 : word + 3'(LANES);
+        word <= last_bundle ? 3'd0 : word + 3'(step);
         dropped <= ~last_bundle & (dropped | |lane_drop);
       end
 
@@ -370,20 +422,54 @@ module addr_gen
 
   always_ff @(posedge gclk_stride) begin
     stride <= next_stride;
+    offset <= next_offset;
   end
+
+  // After the first bundle every burst bundle starts at word 0 of its burst.
+  logic [16:0] remaining_after;
+
+  assign remaining_after = remaining - 17'(step);
 
   always_ff @(posedge gclk_remaining) begin
     if (switch) begin
       remaining <= next_count;
+      run <= next_run;
     end else if (start_indexed) begin
       remaining <= start_count;
     end else begin
-      remaining <= remaining - 17'(LANES);
+      remaining <= remaining_after;
+      run <= (remaining_after >= 17'd8) ? 4'd8 : remaining_after[3:0];
+    end
+  end
+
+  // BEAT ROTATION
+  // On the burst path, word w of beat m belongs to burst word w + offset, so the beat is rotated by the offset. Burst
+  // words from the offset up come from the beat that the bundle takes, and those below it from the previous beat,
+  // kept rotated. The lane path rotates by 0.
+  logic [2:0]       rotation;
+  logic [7:0][63:0] incoming;
+  logic [7:0][63:0] rotated_one;
+  logic [7:0][63:0] rotated_two;
+  logic [7:0][63:0] rotated;
+
+  assign rotation = (active & burst & ~first_beat) ? offset : 3'd0;
+  assign incoming = wd_data;
+
+  // Three stages of two-way multiplexers, by one, two and four words
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      rotated_one[b] = rotation[0] ? incoming[(b + 7) % 8] : incoming[b];
+    end
+    for (int b = 0; b < 8; b++) begin
+      rotated_two[b] = rotation[1] ? rotated_one[(b + 6) % 8] : rotated_one[b];
+    end
+    for (int b = 0; b < 8; b++) begin
+      rotated[b] = rotation[2] ? rotated_two[(b + 4) % 8] : rotated_two[b];
     end
   end
 
   always_ff @(posedge gclk_beat) begin
-    beat <= wd_data;
+    beat <= rotated;
   end
 
   // OUTPUT REGISTERS
@@ -395,9 +481,12 @@ module addr_gen
   logic             li_a_last;
   logic [3:0]       li_b_count;
   logic             li_b_error;
+  logic             out_burst;
+  logic [3:0]       out_count;
   logic             gclk_out;
   logic             gclk_position;
   logic             gclk_data;
+  logic             gclk_burst_data;
   logic             gclk_hold;
 
   always_ff @(posedge clk) begin
@@ -412,18 +501,23 @@ module addr_gen
       s_valid <= scatter_fire;
       li_pend_a <= gather_fire & a_done;
       li_pend_b <= gather_fire & b_exists & last_bundle;
-      hold_valid <= active & ~scatter & ~indexed & ~slot_wait;
+      hold_valid <= active & ~scatter & ~indexed & ~burst & ~slot_wait;
     end
   end
 
   gse_clock_gate u_cg_out (.clk(clk), .rst_n(rst_n), .enable(fire), .test_enable(test_mode), .gclk(gclk_out));
   gse_clock_gate u_cg_position (.clk(clk), .rst_n(rst_n), .enable(gather_fire), .test_enable(test_mode), .gclk(gclk_position));
   gse_clock_gate u_cg_data (.clk(clk), .rst_n(rst_n), .enable(scatter_fire), .test_enable(test_mode), .gclk(gclk_data));
+  gse_clock_gate u_cg_burst_data (
+    .clk(clk), .rst_n(rst_n), .enable(scatter_fire & burst), .test_enable(test_mode), .gclk(gclk_burst_data)
+  );
   gse_clock_gate u_cg_hold (.clk(clk), .rst_n(rst_n), .enable(out_free), .test_enable(test_mode), .gclk(gclk_hold));
 
   always_ff @(posedge gclk_out) begin
     out_lane_valid <= lane_kept;
     out_waddr <= lane_out;
+    out_burst <= burst;
+    out_count <= run;
     s_last <= last_bundle;
     s_error <= last_bundle & (dropped | |lane_drop);
   end
@@ -442,10 +536,6 @@ module addr_gen
       g_word[l] <= lane_word[l];
     end
 
-    always_ff @(posedge gclk_data) begin
-      s_data[l] <= lane_data[l];
-    end
-
     assign g_waddr[l] = out_waddr[l];
     assign s_waddr[l] = out_waddr[l];
   end
@@ -455,8 +545,33 @@ module addr_gen
     hold_line <= lane_addr[0][33:3];
   end
 
+  // Scatter data words. A burst bundle puts each element at its burst word.
+  logic [7:0][63:0] burst_data;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      burst_data[b] = (3'(b) >= offset) ? rotated[b] : beat[64 * b +: 64];
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_data
+    if (b < LANES) begin : g_lane_word
+      always_ff @(posedge gclk_data) begin
+        s_data[b] <= burst ? burst_data[b] : lane_data[b];
+      end
+    end else begin : g_burst_word
+      always_ff @(posedge gclk_burst_data) begin
+        s_data[b] <= burst_data[b];
+      end
+    end
+  end
+
   assign g_lane_valid = out_lane_valid;
   assign s_lane_valid = out_lane_valid;
+  assign g_burst = out_burst;
+  assign s_burst = out_burst;
+  assign g_count = out_count;
+  assign s_count = out_count;
 
   // LINE INFORMATION QUEUE
   // Entries are pushed when the coalescer takes the bundle, so a line is announced only after its elements.

@@ -16,6 +16,8 @@ module coalescer
   input  logic [LANES-1:0][WADDR_W-1:0] g_waddr,
   input  logic [LANES-1:0][5:0]         g_slot,
   input  logic [LANES-1:0][2:0]         g_word,
+  input  logic                          g_burst,
+  input  logic [3:0]                    g_count,
   input  logic                          hold_valid,
   input  logic                          hold_down,
   input  logic [LADDR_W-1:0]            hold_line,
@@ -64,6 +66,8 @@ module coalescer
   // pick made stale, chooses among the ranks set in the registered mc_rank_avail and loads the request register
   // (pick cycle).
   // The grant arrives late in the cycle and only chooses between two next states computed from registers.
+  // A burst bundle passes the lookup cycle without a lookup and is placed whole in a new entry, which is closed as
+  // it is allocated and so is offered at once.
 
   // INPUT REGISTERS
   logic                          go;        // the write stage's bundle is placed in this cycle
@@ -73,6 +77,8 @@ module coalescer
   logic [LANES-1:0][LADDR_W-1:0] head_burst;
   logic [LANES-1:0][2:0]         head_burst_word;
   logic [LANES-1:0][2:0]         head_line_word;
+  logic                          head_run;
+  logic [3:0]                    head_run_count;
   logic [LANES-1:0][5:0]         head_slot;
   logic [LANES-1:0][1:0]         head_bank;
   logic [LANES-1:0][LANES-1:0]   head_same;
@@ -90,12 +96,16 @@ module coalescer
     .g_waddr         (g_waddr),
     .g_slot          (g_slot),
     .g_word          (g_word),
+    .g_burst         (g_burst),
+    .g_count         (g_count),
     .pop             (advance),
     .head_valid      (head_valid),
     .head_lane_valid (head_lane_valid),
     .head_burst      (head_burst),
     .head_burst_word (head_burst_word),
     .head_line_word  (head_line_word),
+    .head_run        (head_run),
+    .head_run_count  (head_run_count),
     .head_slot       (head_slot),
     .head_bank       (head_bank),
     .head_same       (head_same),
@@ -108,6 +118,7 @@ module coalescer
   logic [ENTRIES-1:0][LANES-1:0]   entry_match;
   logic [ENTRIES-1:0][LANES-1:0]   entry_place;
   logic [ENTRIES-1:0]              entry_allocate;
+  logic [ENTRIES-1:0]              entry_complete;
   logic [ENTRIES-1:0]              entry_close;
   logic [ENTRIES-1:0]              entry_reserve;
   logic [ENTRIES-1:0][LADDR_W-1:0] entry_reserve_burst;
@@ -277,6 +288,8 @@ module coalescer
   logic [LANES-1:0]              w_lane_valid;
   logic [LANES-1:0][2:0]         w_burst_word;
   logic [LANES-1:0][2:0]         w_line_word;
+  logic                          w_run;        // a burst bundle
+  logic [3:0]                    w_run_count;
   logic [LANES-1:0][5:0]         w_slot;
   logic [LANES-1:0][1:0]         w_bank;
   logic [LANES-1:0][LANES-1:0]   w_same;
@@ -311,7 +324,7 @@ module coalescer
         for (int k = 0; k < LANES; k++) begin
           lookup_prev[l][g] |= w_lane_valid[k] & w_group[k][g] & (head_burst[l] == w_burst[k]);
         end
-        lookup_prev[l][g] &= go & head_lane_valid[l];
+        lookup_prev[l][g] &= go & ~w_run & head_lane_valid[l];
       end
       lookup_first[l] = '0;
       lookup_second[l] = '0;
@@ -393,7 +406,7 @@ module coalescer
         lane_target_open[l] = w_open[l];
       end
       is_presented = present_entry & (lane_target_index[l] == present_index);
-      lane_hit[l] = w_lane_valid[l] & lane_target_open[l] & ~is_presented;
+      lane_hit[l] = w_lane_valid[l] & lane_target_open[l] & ~is_presented & ~w_run;
       w_pair_any[l] = |w_pair[l];
       lane_bank_taken[l] = lane_target_first[l][w_bank[l]];
       lane_fit[l] = lane_hit[l] & ~lane_target_second[l][w_bank[l]] & ~(w_pair_any[l] & lane_target_first[l][w_bank[l]]);
@@ -421,6 +434,7 @@ module coalescer
 
     for (int e = 0; e < ENTRIES; e++) begin
       entry_allocate[e] = 1'b0;
+      entry_complete[e] = w_run;
       entry_close[e] = 1'b0;
       entry_reserve[e] = 1'b0;
       entry_reserve_burst[e] = '0;
@@ -493,6 +507,8 @@ module coalescer
       w_burst <= head_burst;
       w_burst_word <= head_burst_word;
       w_line_word <= head_line_word;
+      w_run <= head_run;
+      w_run_count <= head_run_count;
       w_slot <= head_slot;
       w_bank <= head_bank;
       w_same <= head_same;
@@ -536,6 +552,9 @@ module coalescer
   logic [3:0][1:0][4:0]         port_entry;
   logic [3:0][1:0]              port_second;
   logic [3:0][1:0][11:0]        port_element;
+  logic [3:0][1:0]              run_valid;
+  logic [3:0]                   run_first;
+  logic [3:0]                   run_second;
   logic                         gclk_write;
 
   always_comb begin
@@ -561,6 +580,28 @@ module coalescer
         end
       end
     end
+
+    // A burst bundle's element e has line word w_line_word[0] + e, so bank b holds elements (b - w_line_word[0])
+    // mod 4 and that plus 4. The run continues into the next slot past line word 7.
+    run_valid = '0;
+    run_first = '0;
+    run_second = '0;
+    if (w_run) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 2; k++) begin
+          logic [2:0] element;
+          logic [3:0] line_word;
+          element = {1'(k), 2'(2'(b) - w_line_word[0][1:0])};
+          line_word = {1'b0, w_line_word[0]} + {1'b0, element};
+          run_valid[b][k] = {1'b0, element} < w_run_count;
+          port_entry[b][k] = fresh_index[0];
+          port_second[b][k] = 1'(k);
+          port_element[b][k] = {w_slot[0] + 6'(line_word[3]), line_word[2:0], w_burst_word[0] + element};
+        end
+        run_first[b] = run_valid[b][0];
+        run_second[b] = run_valid[b][1];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -569,7 +610,7 @@ module coalescer
     end else begin
       for (int b = 0; b < 4; b++) begin
         for (int k = 0; k < 2; k++) begin
-          write_valid[b][k] <= go & |port_lane[b][k];
+          write_valid[b][k] <= go & (w_run ? run_valid[b][k] : |port_lane[b][k]);
         end
       end
     end
@@ -633,6 +674,9 @@ module coalescer
       .place                 (entry_place[e]),
       .lane_second           (second),
       .allocate              (entry_allocate[e]),
+      .complete              (entry_complete[e]),
+      .run_first             (run_first),
+      .run_second            (run_second),
       .close                 (entry_close[e]),
       .reserve               (entry_reserve[e]),
       .reserve_burst         (entry_reserve_burst[e]),
@@ -1039,7 +1083,7 @@ module coalescer
   for (genvar l = 0; l < LANES; l++) begin : g_check
     // A burst has at most one open entry.
     assert property (@(posedge clk) disable iff (!rst_n) (lookup_match[l] & (lookup_match[l] - 1'b1)) == '0);
-    assert property (@(posedge clk) disable iff (!rst_n) !(w_valid && w_lane_valid[l]) || write_check_agrees(l));
+    assert property (@(posedge clk) disable iff (!rst_n) !(w_valid && w_lane_valid[l] && !w_run) || write_check_agrees(l));
     assert property (@(posedge clk) disable iff (!rst_n) !head_valid || (head_pair[l] & (head_pair[l] - 1'b1)) == '0);
   end
 

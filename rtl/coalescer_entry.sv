@@ -22,6 +22,9 @@ module coalescer_entry
   input  logic [LANES-1:0]              place,          // lanes placed in this entry
   input  logic [LANES-1:0]              lane_second,    // the lane takes the second position of its bank
   input  logic                          allocate,
+  input  logic                          complete,       // allocated by a burst bundle: closed at once
+  input  logic [3:0]                    run_first,      // that bundle's bank occupancy
+  input  logic [3:0]                    run_second,
   input  logic                          close,
   input  logic                          reserve,        // free entry offered to the bundle
   input  logic [LADDR_W-1:0]            reserve_burst,
@@ -98,9 +101,9 @@ module coalescer_entry
     end else begin
       valid <= (valid & ~retire) | allocate;
       if (allocate) begin
-        closed <= 1'b0;
-        first_taken <= first_set;
-        second_taken <= second_set;
+        closed <= complete;
+        first_taken <= first_set | (complete ? run_first : 4'd0);
+        second_taken <= second_set | (complete ? run_second : 4'd0);
       end else begin
         closed <= closed | close | presented;
         first_taken <= first_taken | first_set;

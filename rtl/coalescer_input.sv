@@ -15,6 +15,8 @@ module coalescer_input
   input  logic [LANES-1:0][WADDR_W-1:0] g_waddr,
   input  logic [LANES-1:0][5:0]         g_slot,
   input  logic [LANES-1:0][2:0]         g_word,
+  input  logic                          g_burst,
+  input  logic [3:0]                    g_count,
 
   // HEAD BUNDLE
   input  logic                          pop,
@@ -23,6 +25,8 @@ module coalescer_input
   output logic [LANES-1:0][LADDR_W-1:0] head_burst,
   output logic [LANES-1:0][2:0]         head_burst_word,
   output logic [LANES-1:0][2:0]         head_line_word,
+  output logic                          head_run,       // burst bundle: lane 0 starts a run of head_run_count
+  output logic [3:0]                    head_run_count,
   output logic [LANES-1:0][5:0]         head_slot,
   output logic [LANES-1:0][1:0]         head_bank,
   output logic [LANES-1:0][LANES-1:0]   head_same,      // [l][m]: earlier lane m has the burst of lane l
@@ -32,6 +36,8 @@ module coalescer_input
 );
 
   typedef struct packed {
+    logic                          run;
+    logic [3:0]                    run_count;
     logic [LANES-1:0]              lane_valid;
     logic [LANES-1:0][LADDR_W-1:0] burst;
     logic [LANES-1:0][2:0]         burst_word;
@@ -51,6 +57,8 @@ module coalescer_input
   always_comb begin
     incoming = '0;
     first = '0;
+    incoming.run = g_burst;
+    incoming.run_count = g_count;
     for (int l = 0; l < LANES; l++) begin
       incoming.lane_valid[l] = g_lane_valid[l];
       incoming.burst[l] = g_waddr[l][WADDR_W-1:3];
@@ -135,6 +143,8 @@ module coalescer_input
   assign head_burst = head.burst;
   assign head_burst_word = head.burst_word;
   assign head_line_word = head.line_word;
+  assign head_run = head.run;
+  assign head_run_count = head.run_count;
   assign head_slot = head.slot;
   assign head_bank = head.bank;
   assign head_same = head.same;

@@ -133,6 +133,8 @@ module gse
   logic [LANES-1:0][33:0] g_waddr;
   logic [LANES-1:0][5:0]  g_slot;
   logic [LANES-1:0][2:0]  g_word;
+  logic                   g_burst;
+  logic [3:0]             g_count;
   logic                   hold_valid;
   logic                   hold_down;
   logic [30:0]            hold_line;
@@ -149,7 +151,9 @@ module gse
   logic                   s_ready;
   logic [LANES-1:0]       s_lane_valid;
   logic [LANES-1:0][33:0] s_waddr;
-  logic [LANES-1:0][63:0] s_data;
+  logic [7:0][63:0]       s_data;
+  logic                   s_burst;
+  logic [3:0]             s_count;
   logic                   s_last;
   logic                   s_error;
 
@@ -295,6 +299,8 @@ module gse
     .g_waddr       (g_waddr),
     .g_slot        (g_slot),
     .g_word        (g_word),
+    .g_burst       (g_burst),
+    .g_count       (g_count),
     .hold_valid    (hold_valid),
     .hold_down     (hold_down),
     .hold_line     (hold_line),
@@ -312,6 +318,8 @@ module gse
     .s_lane_valid  (s_lane_valid),
     .s_waddr       (s_waddr),
     .s_data        (s_data),
+    .s_burst       (s_burst),
+    .s_count       (s_count),
     .s_last        (s_last),
     .s_error       (s_error)
   );
@@ -350,6 +358,8 @@ module gse
     .g_waddr       (g_waddr),
     .g_slot        (g_slot),
     .g_word        (g_word),
+    .g_burst       (g_burst),
+    .g_count       (g_count),
     .hold_valid    (hold_valid),
     .hold_down     (hold_down),
     .hold_line     (hold_line),
@@ -446,6 +456,8 @@ module gse
     .s_lane_valid   (s_lane_valid),
     .s_waddr        (s_waddr),
     .s_data         (s_data),
+    .s_burst        (s_burst),
+    .s_count        (s_count),
     .s_last         (s_last),
     .s_error        (s_error),
     .aux_valid      (aux_valid[1]),

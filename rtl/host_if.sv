@@ -113,9 +113,41 @@ module host_if (
   assign desc_valid = |desc_full;
   assign desc_data = desc_read ? desc_entry1 : desc_entry0;
 
+  // SCATTER DATA PORT REGISTER
+  // Each host_wr_data bit drives one port register and nothing else. The beat moves into the skid entry at the
+  // write pointer in the next cycle, so host_wr_ready also counts a beat held in the port register. The port
+  // register's gates open on copies of host_wr_ready, one per 64-bit word.
+  logic         wr_port_valid;
+  logic [511:0] wr_port_data;
+  logic [7:0]   wr_port_open;
+  logic [7:0]   gclk_wr_port;
+  logic         wr_push;
+
+  assign wr_push = host_wr_valid & host_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_port_valid <= 1'b0;
+    end else begin
+      wr_port_valid <= wr_push;
+    end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_wr_port
+    gse_clock_gate u_cg (
+      .clk(clk), .rst_n(rst_n), .enable(wr_port_open[w]), .test_enable(test_mode), .gclk(gclk_wr_port[w])
+    );
+
+    always_ff @(posedge gclk_wr_port[w]) begin
+      wr_port_data[64*w +: 64] <= host_wr_data[64*w +: 64];
+    end
+  end
+
   // SCATTER DATA SKID BUFFER
-  // Built as the descriptor one. The read pointer has a copy per 64-bit word, because it selects all 512 bits.
-  // Each copy toggles on its own state, which also keeps synthesis from merging the copies.
+  // Built as the descriptor one, behind the port register. The entry at the write pointer is empty whenever the
+  // port register may hold a beat, so it takes the port register in every such cycle, and wr_port_valid only sets
+  // its full flag. The read pointer has a copy per 64-bit word, because it selects all 512 bits. Each copy toggles
+  // on its own state, which also keeps synthesis from merging the copies.
   logic [1:0]       wr_full;
   logic [1:0]       wr_full_next;
   logic [1:0]       wr_open;
@@ -124,27 +156,30 @@ module host_if (
   logic             wr_write;
   logic             wr_read;
   logic [7:0]       wr_read_copy;
-  logic             wr_push;
   logic             wr_pop;
   logic             wr_write_next;
   logic             wr_read_next;
+  logic             wr_room;
   logic             gclk_wr0;
   logic             gclk_wr1;
 
-  assign wr_push = host_wr_valid & host_wr_ready;
   assign wr_pop = wd_valid & wd_ready;
-  assign wr_write_next = wr_write ^ wr_push;
+  assign wr_write_next = wr_write ^ wr_port_valid;
   assign wr_read_next = wr_read ^ wr_pop;
 
   always_comb begin
     wr_full_next = wr_full;
-    if (wr_push) begin
+    if (wr_port_valid) begin
       wr_full_next[wr_write] = 1'b1;
     end
     if (wr_pop) begin
       wr_full_next[wr_read] = 1'b0;
     end
   end
+
+  // A beat taken in the next cycle reaches the entries a cycle after that, so it needs an entry that is empty
+  // now and not claimed by a beat taken in this cycle.
+  assign wr_room = wr_push ? ~|wr_full_next : ~&wr_full_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,11 +198,13 @@ module host_if (
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       host_wr_ready <= 1'b0;
+      wr_port_open <= '0;
       wr_open <= '0;
     end else begin
-      host_wr_ready <= ~&wr_full_next;
-      wr_open[0] <= ~&wr_full_next & ~wr_write_next;
-      wr_open[1] <= ~&wr_full_next & wr_write_next;
+      host_wr_ready <= wr_room;
+      wr_port_open <= {8{wr_room}};
+      wr_open[0] <= ~wr_full_next[0] & ~wr_write_next;
+      wr_open[1] <= ~wr_full_next[1] & wr_write_next;
     end
   end
 
@@ -175,11 +212,11 @@ module host_if (
   gse_clock_gate u_cg_wr1 (.clk(clk), .rst_n(rst_n), .enable(wr_open[1]), .test_enable(test_mode), .gclk(gclk_wr1));
 
   always_ff @(posedge gclk_wr0) begin
-    wr_entry0 <= host_wr_data;
+    wr_entry0 <= wr_port_data;
   end
 
   always_ff @(posedge gclk_wr1) begin
-    wr_entry1 <= host_wr_data;
+    wr_entry1 <= wr_port_data;
   end
 
   assign wd_valid = |wr_full;
@@ -332,5 +369,7 @@ module host_if (
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) wr_read_copy == {8{wr_read}});
+  assert property (@(posedge clk) disable iff (!rst_n) !wr_port_valid || !wr_full[wr_write]);
+  assert property (@(posedge clk) disable iff (!rst_n) wr_port_open == {8{host_wr_ready}});
 
 endmodule

@@ -11,7 +11,9 @@ module wcb #(
   output logic                   s_ready,
   input  logic [LANES-1:0]       s_lane_valid,
   input  logic [LANES-1:0][33:0] s_waddr,
-  input  logic [LANES-1:0][63:0] s_data,
+  input  logic [7:0][63:0]       s_data,          // lane l in word l, or burst word b in word b
+  input  logic                   s_burst,
+  input  logic [3:0]             s_count,
   input  logic                   s_last,
   input  logic                   s_error,
 
@@ -69,8 +71,10 @@ module wcb #(
   typedef struct packed {
     logic                   last;
     logic                   error;
+    logic                   burst;
+    logic [7:0]             mask;      // burst words of a burst bundle
     logic [LANES-1:0][33:0] waddr;
-    logic [LANES-1:0][63:0] data;
+    logic [7:0][63:0]       data;
   } bundle_t;
 
   bundle_t          incoming;
@@ -95,7 +99,11 @@ module wcb #(
   logic [LANES-1:0]            next_match;
   logic [LANES-1:0][30:0]      next_line;     // lines of the bundle that enters the head
 
-  assign incoming = '{last: s_last, error: s_error, waddr: s_waddr, data: s_data};
+  // A burst bundle is one line: lane 0 holds its first element, and its words come with a mask.
+  logic [7:0] incoming_mask;
+
+  assign incoming_mask = s_burst ? 8'((9'd1 << s_count) - 9'd1) << s_waddr[0][2:0] : 8'd0;
+  assign incoming = '{last: s_last, error: s_error, burst: s_burst, mask: incoming_mask, waddr: s_waddr, data: s_data};
   assign accept = s_valid & s_ready;
   assign head_load = skid_valid ? head_pop : accept & (!head_valid | head_pop);
   assign head_valid_next = skid_valid | (head_valid & !head_pop) | accept;
@@ -156,6 +164,7 @@ module wcb #(
 
   logic [LANES-1:0][30:0] lane_line;
   logic [LANES-1:0][2:0]  lane_word;
+  logic [LANES-1:0][7:0]  lane_we;
   logic [LANES-1:0]       active;
   logic [LANES-1:0]       in_merge;
   logic [LANES-1:0]       other;
@@ -183,6 +192,7 @@ module wcb #(
     for (int l = 0; l < LANES; l++) begin
       lane_line[l] = head.waddr[l][33:3];
       lane_word[l] = head.waddr[l][2:0];
+      lane_we[l] = (head.burst && l == 0) ? head.mask : 8'(1) << lane_word[l];
     end
     active = remaining & {LANES{head_valid}};
 
@@ -214,8 +224,8 @@ module wcb #(
     merge_add_we = '0;
     new_we = '0;
     for (int l = 0; l < LANES; l++) begin
-      merge_add_we |= in_merge[l] ? 8'(1) << lane_word[l] : 8'd0;
-      new_we |= in_new[l] ? 8'(1) << lane_word[l] : 8'd0;
+      merge_add_we |= in_merge[l] ? lane_we[l] : 8'd0;
+      new_we |= in_new[l] ? lane_we[l] : 8'd0;
     end
     merged_we = merge_we | merge_add_we;
 
@@ -234,11 +244,17 @@ module wcb #(
       new_data[w] = head.data[0];
       retire_data_next[w] = merge_data[w];
       for (int l = 0; l < LANES; l++) begin
-        if (in_new[l] && lane_word[l] == 3'(w)) begin
+        if (!head.burst && in_new[l] && lane_word[l] == 3'(w)) begin
           new_data[w] = head.data[l];
         end
-        if (in_merge[l] && lane_word[l] == 3'(w)) begin
+        if (!head.burst && in_merge[l] && lane_word[l] == 3'(w)) begin
           retire_data_next[w] = head.data[l];
+        end
+      end
+      if (head.burst && head.mask[w]) begin
+        new_data[w] = head.data[w];
+        if (in_merge[0]) begin
+          retire_data_next[w] = head.data[w];
         end
       end
     end
@@ -347,10 +363,9 @@ module wcb #(
   logic [30:0]      retire_line;
   logic [7:0]       retire_we;
   logic [7:0][63:0] retire_data;
-  logic [LINES-1:0] retire_hit;       // entry of the same line when the line retired
+  logic [LINES-1:0] retire_hit;       // entry of the same line, cleared when it is released
   logic             retire_reading;   // stored words arrive on rdata
   logic             hit_any;          // that entry is still valid
-  logic             hit_was_locked;   // that entry was locked when the line retired
   logic             hit_locked;
   logic [7:0]       hit_we;
   logic [5:0]       hit_index;
@@ -376,7 +391,6 @@ module wcb #(
   logic             marker_send;
 
   always_comb begin
-    hit_locked = hit_any & hit_was_locked;
     retire_full = &retire_we;
 
     // Merge-read data takes the macro port in its arrival cycle and the line output in the next.
@@ -415,34 +429,32 @@ module wcb #(
     .clk(clk), .rst_n(rst_n), .enable(retire), .test_enable(test_mode), .gclk(gclk_retire_line)
   );
 
-  // The hit entry's state is registered with the line, so the actions above start from flops. While the line
-  // waits, only its own actions change the entry's word enables, no eviction can lock the entry, and a lock ends
-  // only by a release that also clears the entry, which hit_any follows.
-  logic [7:0] cam_we;
-
-  always_comb begin
-    cam_we = '0;
-    for (int e = 0; e < LINES; e++) begin
-      cam_we |= cam_hit[e] ? entry_we[e] : 8'd0;
-    end
-  end
-
+  // Only the compare result is registered as the line retires, one bit per entry beside its comparator. The hit
+  // entry's word enables, index and lock are read through that vector in the action cycles. While the line waits,
+  // no entry can be allocated, only its own actions change the entry's word enables, no eviction can lock the
+  // entry, and a lock ends only by a release, which also clears the entry and its bit here.
   always_ff @(posedge gclk_retire_line) begin
     retire_line <= merge_line;
-    retire_hit <= cam_hit;
-    hit_we <= cam_we;
-    hit_index <= encode(cam_hit);
-    hit_was_locked <= |(cam_hit & (entry_locked | lock_onehot));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hit_any <= 1'b0;
+      retire_hit <= '0;
     end else if (retire) begin
-      hit_any <= |(cam_hit & ~release_onehot);
+      retire_hit <= cam_hit & ~release_onehot;
     end else begin
-      hit_any <= hit_any & ~|(retire_hit & release_onehot);
+      retire_hit <= retire_hit & ~release_onehot;
     end
+  end
+
+  always_comb begin
+    hit_we = '0;
+    for (int e = 0; e < LINES; e++) begin
+      hit_we |= retire_hit[e] ? entry_we[e] : 8'd0;
+    end
+    hit_any = |retire_hit;
+    hit_locked = |(retire_hit & entry_locked);
+    hit_index = encode(retire_hit);
   end
 
   for (genvar w = 0; w < 8; w++) begin : g_retire_word

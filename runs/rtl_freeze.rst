@@ -192,3 +192,144 @@ elements per kcycle. Three mutants survived that run:
   rank 1, loads its read in the cycle after a grant and checks the row-miss count at the controller (2 expected and
   measured; the mutant gives wrong data and 4). With it, ``signoff run --only bench,mutants`` (run wt-bench-mutants3)
   catches 28 of 30 (93.3%) and 20 of 20 in control, and the first two survivors above remain.
+
+Change after the revision: the burst path and two setup fixes
+--------------------------------------------------------------
+
+Three changes follow. Their reasons are the two goals that the revision left
+open and two setup paths of the revised RTL's global route at 52% (gse-groute-19, SS, 1250 ps period):
+
+.. code-block:: text
+
+   FIGURE dense_lines_per_kcycle 250.0         (goal 500)
+   FIGURE wc_merges_per_kcycle 250.0           (goal 500)
+   -204.8 ps  u_wcb.merge_line[*]_reg -> 64 line compares -> OR4/OR5 trees -> u_wcb.hit_index, hit_was_locked,
+              hit_we, hit_any
+   -161.8 ps  host_wr_data[*] (input delay 690 ps) -> u_host_if.wr_entry0 / wr_entry1
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Burst path: addr_gen emits one burst bundle per cycle for VL, VS and 8-byte stride VLS or VSS (``g_burst``,
+       ``s_burst``, run length in ``*_count``), with scatter beats rotated by the base's word in a three-stage
+       rotator. The coalescer places a burst bundle whole in a new entry that is allocated closed, and wcb takes it
+       into the merge register as one line with a word mask. ``s_data`` carries eight words.
+     - dense lines and merges at 250 per kcycle, because eight elements took four cycles in two lanes
+   * - wcb registers only the 64-bit compare vector (``retire_hit``) as a line retires, and encodes the hit entry's
+       word enables, index and lock from it in the action cycles. A release clears its bit. No cycle is added.
+     - ``merge_line`` into the compares and their encoders, -204.8 ps
+   * - host_if: one port register per ``host_wr_data`` bit, gated by copies of ``host_wr_ready``, and the skid
+       entries loaded from it a cycle later. ``host_wr_ready`` counts the beat in the port register, so the port
+       never takes beats in three consecutive cycles.
+     - ``host_wr_data`` into two entry registers each, -161.8 ps
+
+The first mutant run on this change failed before it drew a mutant: every run with a scatter failed on the RTL as
+Yosys reads it, while the same runs passed in Verilator.
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=workload of gse_tb does not pass on the RTL as Yosys reads it:
+   ... (VS of 19 from 0008081ef0 ...): byte address 0008081f00 holds 1c009da2ba57b7fc7c, expected 152ed1d0608d1e588a
+
+The rotator had been written with a cast loop index (``incoming[3'(b - 1)]``). A four-line test module evaluated
+with ``sat`` after ``read_slang`` gives ``00 00 01 02 03 00 00 00`` for a rotation by one word of ``00`` to ``07``,
+so read_slang elaborates that index wrongly, and the synthesized netlist carried the same fault. The index is now
+written ``(b + 7) % 8``, for which the same test gives the rotation. Synthesis and the mutant run were repeated on
+the corrected RTL.
+
+Latency: scatter data reaches addr_gen one cycle later. Nothing else changes in the timing of a handshake, and the
+read-to-line path is untouched.
+
+Synthesis timing at SS with the grade, ideal clocks and no wire load, on the netlist of the current main and on
+this one (an STA session outside the flow, in folder burst-sta, not committed). These figures carry no wire delay, so they show the depth of each
+class, not the routed slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - main
+     - this change
+   * - ``merge_line`` onward
+     - 619.3 ps, 17 cells, into ``hit_we``
+     - 782.7 ps, 13 cells, into ``retire_hit``
+   * - ``host_wr_data`` onward
+     - 502.2 ps into ``wr_entry0``, fanout 2 per pin
+     - 503.3 ps into ``wr_port_data``, fanout 1 per pin
+   * - port register to skid entry
+     - (none)
+     - 1123.8 ps, 3 cells
+   * - ``retire_hit`` onward, the new encoders
+     - 540.8 ps, 19 cells
+     - 479.8 ps, 21 cells
+   * - worst of the design
+     - -143.7 ps (addr_gen ``out_waddr``)
+     - 0.5 ps (addr_gen ``out_waddr``)
+
+The worst path of both netlists is the lane adder of addr_gen into ``out_waddr``, which this change does not touch.
+The difference between the two comes from ABC's mapping, not from the RTL. This timing was taken on the netlist
+before the rotator's correction below, so it covers wcb and host_if, whose RTL has not changed since, and says
+nothing about the rotator's paths, which have not been timed. Placed and routed timing of this change
+has not been run.
+
+Cells per unit, synthesis of the current main (burst-synth-main, from the same tools, 135,580 cells as gse-synth-6)
+and of this change (burst-synth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - main
+     - this change
+     - flops, main and now
+   * - addr_gen
+     - 4,111
+     - 9,689
+     - 1,070, 1,475
+   * - wcb
+     - 28,326
+     - 30,908
+     - 5,538, 6,308
+   * - host_if
+     - 6,180
+     - 7,218
+     - 2,372, 2,885
+   * - coalescer
+     - 54,942
+     - 55,595
+     - 7,251, 7,266
+   * - read_path
+     - 16,051
+     - 15,508
+     - 3,701, 3,701
+   * - write_path
+     - 9,171
+     - 9,376
+     - 3,497, 3,497
+   * - all units, with the top's glue
+     - 135,580
+     - 145,149
+     - 27,191, 28,894
+
+The growth is the function of the burst path and the port register:
+
+- addr_gen: the 512-bit rotator (three stages of 512 two-way multiplexers), the choice between the rotated beat and
+  the previous one for each burst word, and six more 64-bit output words (384 flops).
+- wcb: the input register and its skid carry eight data words instead of two (768 flops) and the word mask.
+- host_if: the 512 port flops, each with the inverter that the kit's flop needs, and eight clock gates.
+- read_path and write_path have no RTL change. Their figures move by -543 and +205 cells between the two
+  syntheses, which is ABC's variation and gives the size of the noise in the other rows.
+
+The 52% outline grows with the cells, about 7% more than the revision's 56,905 um2, so the die-area goal stays
+missed. No floorplan stage has been run on this netlist.
+
+Function checks: ``signoff run signoff/gse.toml --only lock,design,bench,coverage -j 4`` (run burst-function, on the
+RTL before the rotator's correction, which changes no value in simulation) gave SIGNOFF PARTIAL with every selected
+check passing: design 14 items, bench 16 items, coverage 99.79% of lines and 99.68% of branches. Bench figures:
+2000 gather elements, 500 dense lines, 1000 column requests, 1000 accepted read bursts and 500 merges per kcycle,
+102 sparse-scatter elements, read-to-line 10 cycles (11 from first presentation). The twelve runs take about 27 s
+of CPU together in ``make bench``. The corrected RTL passed ``make bench`` again with the same figures, and every
+run passed on the RTL as Yosys reads it in the second mutant run (burst-mutants). The mutant counts of that run
+were not available when this record was written, so the mutant check is unrecorded here.

@@ -284,6 +284,17 @@ module gse_mc_model
     return read_grants.exists(burst) ? read_grants[burst] : 0;
   endfunction
 
+  function automatic int unsigned write_count(burst_addr_t burst);
+    return write_grants.exists(burst) ? write_grants[burst] : 0;
+  endfunction
+
+  function automatic int unsigned write_total();
+    int unsigned total;
+    total = 0;
+    foreach (write_grants[burst]) total += write_grants[burst];
+    return total;
+  endfunction
+
   function automatic void clear_statistics();
     read_grants.delete();
     write_grants.delete();

@@ -758,6 +758,9 @@ module gse_tb;
     if (u_mc.read_total() != 0) begin
       fail($sformatf("contiguous scatter of whole bursts issued %0d reads", u_mc.read_total()));
     end
+    if (u_mc.write_total() != 1024) begin
+      fail($sformatf("contiguous scatter of 1024 whole bursts made %0d writes", u_mc.write_total()));
+    end
 
     // scatter with a 64-byte stride, a merge read and a write for every element
     u_mc.clear_statistics();
@@ -785,12 +788,14 @@ module gse_tb;
     $display("FIGURE read_to_line_cycles %0d", worst_latency);
     $display("FIGURE read_to_line_from_presentation_cycles %0d", worst_from_presentation);
     if (elements_rate < 1000.0 * lanes) fail($sformatf("16-byte stride gather: %0.1f elements per kcycle, expected %0d", elements_rate, 1000 * lanes));
-    if (aligned_rate < 125.0 * lanes) fail($sformatf("contiguous gather: %0.1f lines per kcycle, expected %0d", aligned_rate, 125 * lanes));
-    if (offset_rate < 125.0 * lanes) begin
-      fail($sformatf("contiguous gather at a word offset: %0.1f lines per kcycle, expected %0d", offset_rate, 125 * lanes));
+    // A dense line and a merge every two cycles, whatever LANES is
+    if (aligned_rate < 500.0) fail($sformatf("contiguous gather: %0.1f lines per kcycle, expected 500", aligned_rate));
+    if (offset_rate < 500.0) begin
+      fail($sformatf("contiguous gather at a word offset: %0.1f lines per kcycle, expected 500", offset_rate));
     end
     if (requests_rate < 1000.0) fail($sformatf("64-byte stride gather: %0.1f requests per kcycle, expected 1000", requests_rate));
-    if (merges_rate < 125.0 * lanes) fail($sformatf("contiguous scatter: %0.1f lines written per kcycle, expected %0d", merges_rate, 125 * lanes));
+    if (merges_rate < 500.0) fail($sformatf("contiguous scatter: %0.1f lines written per kcycle, expected 500", merges_rate));
+    if (worst_latency > 10) fail($sformatf("read to line took %0d cycles, expected at most 10", worst_latency));
   endtask
 
   // RUN: GATHERS
@@ -856,6 +861,40 @@ module gse_tb;
     // every word offset inside a burst
     for (int offset = 8; offset < 64; offset += 8) begin
       check_contiguous(window(offset / 16, 16'h102) + 37'(offset * 1024 + offset), 90 + offset / 8);
+    end
+
+    // Contiguous runs of every length from every word offset, queued back to back between lane descriptors of
+    // the same bursts, so that descriptors of both kinds follow each other without a gap and a run crosses into
+    // the next dense line at every word.
+    for (int offset = 0; offset < 8; offset++) begin
+      base = window(offset % 4, 16'h10A) + 37'(offset * 4096 + offset * 8);
+      wait_idle();
+      for (int length = 1; length <= 19; length += 3) begin
+        model.send((length % 2 == 1) ? KIND_VL : KIND_VLS, length, base + 37'(length * 8), 37'd8);
+        model.send(KIND_VLS, length, base + 37'(length * 8), 37'd16);
+      end
+      list = new_list(9, offset % 2);
+      for (int unsigned i = 0; i < 9; i++) put_index(list, i, 32'((i * 5) % 24));
+      model.send(KIND_VL, 8 - offset, base, 37'd0);
+      model.send(KIND_VLI, 9, base, list);
+      model.send(KIND_VLS, 129, base + 37'd8, 37'd8);
+    end
+    wait_idle();
+
+    // The entry of a contiguous run is complete when it is written. Lane elements of the same burst, and a later
+    // run of it, must still be served while the rank is away and every entry stays in the table.
+    for (int round = 0; round < 2; round++) begin
+      base = window(3, 16'h10A) + 37'(round * 8192 + 64);
+      wait_idle();
+      u_mc.block_ranks(4'b1000);
+      cycles(4);
+      model.send(KIND_VL, 3, base + 37'h10, 37'd0);
+      model.send(KIND_VLS, 4, base + 37'(round * 8), 37'd16);
+      model.send(KIND_VLS, 8, base, 37'd8);
+      model.send(KIND_VL, 11, base - 37'h18, 37'd0);
+      cycles(100);
+      u_mc.block_ranks(4'b0000);
+      wait_idle();
     end
 
     // stride 0: one request serves at most eight elements
@@ -1173,6 +1212,35 @@ module gse_tb;
       end
     end
 
+    // Contiguous scatters from every word offset, with a partial first burst and a partial or whole last one. Each
+    // burst touched is written once, and only the partial ones are read first.
+    for (int offset = 1; offset < 8; offset++) begin
+      int unsigned elements;
+      logic [36:0] end_address;
+      elements = 8 - offset + 8 * (offset % 3 + 1) + offset / 2;
+      base = window(offset % 4, 16'h10B) + 37'(offset * 4096 + offset * 8);
+      end_address = base + 37'((elements - 1) * 8);
+      first = base[36:6];
+      last = end_address[36:6];
+      wait_idle();
+      u_mc.clear_statistics();
+      model.send((offset % 2 == 1) ? KIND_VS : KIND_VSS, elements, base, 37'd8);
+      wait_idle();
+      for (burst_addr_t burst = first; burst <= last; burst++) begin
+        bit partial;
+        partial = (burst == first) || (burst == last && end_address[5:3] != 3'd7);
+        if (u_mc.write_count(burst) != 1) begin
+          fail($sformatf("scatter of %0d from %h wrote burst %h %0d times, expected once", elements, base, {burst, 6'h0},
+                         u_mc.write_count(burst)));
+        end
+        if (u_mc.read_count(burst) != (partial ? 1 : 0)) begin
+          fail($sformatf("scatter of %0d from %h read burst %h %0d times, expected %0d", elements, base, {burst, 6'h0},
+                         u_mc.read_count(burst), partial ? 1 : 0));
+        end
+        compare_burst(burst, $sformatf("scatter of %0d from %h", elements, base));
+      end
+    end
+
     // partial lines and short descriptors
     model.send(KIND_VS, 13, window(2, 16'h100) + 37'h0618, 37'd0);
     model.send(KIND_VS, 1, window(2, 16'h100) + 37'h0700, 37'd0);
@@ -1261,6 +1329,30 @@ module gse_tb;
         fail($sformatf("%s: %0d write presentations refused, expected %0d", what, u_mc.withheld_count() - withheld, 1 + round / 3));
       end
       compare_burst(base[36:6], $sformatf("%s with %0d refusals", what, 1 + round / 3));
+    end
+
+    // A whole burst of a contiguous scatter meets an older write of its burst whose first presentations are
+    // refused: a partial line of a lane scatter or of a contiguous scatter, which is read, merged and locked until
+    // its write is granted, or a whole burst. The burst must end with the later scatter's data.
+    for (int round = 0; round < 6; round++) begin
+      int unsigned withheld;
+      base = window(round % 4, 16'h10C) + 37'(round * 4096 + 128);
+      wait_idle();
+      withheld = u_mc.withheld_count();
+      u_mc.withhold_write(base[36:6], 2 + round % 2);
+      case (round % 3)
+        0: model.send(KIND_VSS, 3, base + 37'd8, 37'd16);
+        1: model.send(KIND_VS, 3, base + 37'd16, 37'd0);
+        default: model.send(KIND_VS, 8, base, 37'd0);
+      endcase
+      if (round < 3) model.send(KIND_VS, 8, base, 37'd0);
+      else model.send(KIND_VSS, 10, base - 37'd8, 37'd8);
+      wait_idle();
+      if (u_mc.withheld_count() - withheld != 2 + round % 2) begin
+        fail($sformatf("older write of burst %h: %0d presentations refused, expected %0d", base,
+                       u_mc.withheld_count() - withheld, 2 + round % 2));
+      end
+      compare_burst(base[36:6], $sformatf("whole burst after an older write, round %0d", round));
     end
 
     // The same behind an older write to a rank that is away. The first scatter crosses from the top of one rank

@@ -32,9 +32,9 @@ in `signoff/pending` or below.
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | met | wt-bench-mutants3, d54a141 |
 | coverage (lines, branches) | 90%, 90% | 99.62%, 99.31% | met | rev-function, 584ed56 |
 | gather elements per kcycle | 2000 at LANES 2 | 2000 | met | rev-function, 584ed56 |
-| dense lines per kcycle | 500 | 250 (the burst path is not in the RTL yet) | open | rev-function, 584ed56 |
+| dense lines per kcycle | 500 | 500 | met | burst-function, burst path change |
 | column requests per kcycle | 1000 | 1000 | met | rev-function, 584ed56 |
-| write-combine merges per kcycle | 500 | 250 (the burst path is not in the RTL yet) | open | rev-function, 584ed56 |
+| write-combine merges per kcycle | 500 | 500 | met | burst-function, burst path change |
 | read to dense line | at most 10 cycles from acceptance | 10 (11 from first presentation, reported) | met | rev-function, 584ed56 |
 | starting utilization | 52% | 40% in the eighth pass (missed); 51.7% in the 52% passes, which have not been routed | open | gse-final-8, 0ae50b6; gse-synth-6, 1841eda |
 | die area | at most 54,100 um2 | 69,242 um2 (eighth pass); 53,061 um2 for the frozen netlist at 52%; 56,905 um2 for the revised netlist at 52% | missed | gse-final-8; gse-synth-5, faab10c; gse-synth-6, 1841eda |
@@ -88,8 +88,8 @@ Open:
   RTL's global route keeps 132 (gse-groute-19), with setup at -204.8 ps led by the write-combine buffer's hit
   lookup over its 64 entries and the scatter inputs. The frozen netlist's detailed route at 52% (gse-droute-8) had
   come down to 2,438 violations after six of its 15 passes when the session ended, so no 52% pass is routed yet.
-- The burst path for contiguous descriptors is specified and not in the RTL, so dense lines and merges stay at 250
-  per kcycle against 500.
+- The burst path for contiguous descriptors and the setup fixes at the write-combine hit lookup and the scatter
+  data port (runs/rtl_freeze.rst) have been synthesized (145,149 cells) but not placed or routed.
 - The die-area goal: the revision added 12,385 synthesized cells, 11,000 of them in the coalescer's split
   selection, and its 52% outline is 56,905 um2 against 54,100.
 - The clock tree has not been rebuilt to the new budget (wide trunk rule, more taps, two buffer levels below each),
