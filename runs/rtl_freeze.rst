@@ -325,11 +325,17 @@ The growth is the function of the burst path and the port register:
 The 52% outline grows with the cells, about 7% more than the revision's 56,905 um2, so the die-area goal stays
 missed. No floorplan stage has been run on this netlist.
 
-Function checks: ``signoff run signoff/gse.toml --only lock,design,bench,coverage -j 4`` (run burst-function, on the
-RTL before the rotator's correction, which changes no value in simulation) gave SIGNOFF PARTIAL with every selected
-check passing: design 14 items, bench 16 items, coverage 99.79% of lines and 99.68% of branches. Bench figures:
-2000 gather elements, 500 dense lines, 1000 column requests, 1000 accepted read bursts and 500 merges per kcycle,
-102 sparse-scatter elements, read-to-line 10 cycles (11 from first presentation). The twelve runs take about 27 s
-of CPU together in ``make bench``. The corrected RTL passed ``make bench`` again with the same figures, and every
-run passed on the RTL as Yosys reads it in the second mutant run (burst-mutants). The mutant counts of that run
-were not available when this record was written, so the mutant check is unrecorded here.
+Function checks: ``signoff run signoff/gse.toml --only lock,design,bench,coverage,mutants`` on the corrected RTL
+(run burst-function2, commit 9404e8a) passes every selected check: design 14 items, bench 16 items, coverage 99.79%
+of lines and 99.68% of branches, mutants 28 of 30 (93.3%) and 20 of 20 in control. The two survivors are those of
+the revision (write_path.sv:106 and apb_regs_counter.sv:17), with the reasons given above. Bench figures: 2000
+gather elements, 500 dense lines, 1000 column requests, 1000 accepted read bursts and 500 merges per kcycle, 102
+sparse-scatter elements, read-to-line 10 cycles (11 from first presentation). The twelve runs take about 27 s of CPU
+together in ``make bench``. An earlier run on the RTL before the rotator's correction (burst-function) gave the same
+figures, and its mutant run stopped at the Yosys reading described above.
+
+Two of the new assertions in host_if were written with this change. The one that the skid entry at the write
+pointer is empty when a beat leaves the port register was seen to fail on a broken copy of the RTL. The one that
+the port register's gate enables equal ``host_wr_ready`` has not been seen to fail. The new bench cases were written
+from the specification text of this change by the RTL's author, not by another, which is a weakness of these
+tests.

@@ -28,17 +28,17 @@ in `signoff/pending` or below.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
-| RTL bench, 12 runs | BENCH PASS | all pass | met | rev-function, 584ed56 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | met | wt-bench-mutants3, d54a141 |
-| coverage (lines, branches) | 90%, 90% | 99.62%, 99.31% | met | rev-function, 584ed56 |
-| gather elements per kcycle | 2000 at LANES 2 | 2000 | met | rev-function, 584ed56 |
-| dense lines per kcycle | 500 | 500 | met | burst-function, burst path change |
-| column requests per kcycle | 1000 | 1000 | met | rev-function, 584ed56 |
-| write-combine merges per kcycle | 500 | 500 | met | burst-function, burst path change |
-| read to dense line | at most 10 cycles from acceptance | 10 (11 from first presentation, reported) | met | rev-function, 584ed56 |
+| RTL bench, 12 runs | BENCH PASS | all pass | met | burst-function2, 9404e8a |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | met | burst-function2, 9404e8a |
+| coverage (lines, branches) | 90%, 90% | 99.79%, 99.68% | met | burst-function2, 9404e8a |
+| gather elements per kcycle | 2000 at LANES 2 | 2000 | met | burst-function2, 9404e8a |
+| dense lines per kcycle | 500 | 500 | met | burst-function2, 9404e8a |
+| column requests per kcycle | 1000 | 1000 | met | burst-function2, 9404e8a |
+| write-combine merges per kcycle | 500 | 500 | met | burst-function2, 9404e8a |
+| read to dense line | at most 10 cycles from acceptance | 10 (11 from first presentation, reported) | met | burst-function2, 9404e8a |
 | starting utilization | 52% | 40% in the eighth pass (missed); 51.7% in the 52% passes, which have not been routed | open | gse-final-8, 0ae50b6; gse-synth-6, 1841eda |
-| die area | at most 54,100 um2 | 69,242 um2 (eighth pass); 53,061 um2 for the frozen netlist at 52%; 56,905 um2 for the revised netlist at 52% | missed | gse-final-8; gse-synth-5, faab10c; gse-synth-6, 1841eda |
-| placed cells (fill and taps aside) | about 50,000 (estimate) | 196,907 routed (eighth pass); 135,580 synthesized from the revised RTL | missed | gse-final-8; gse-synth-6 |
+| die area | at most 54,100 um2 | 69,242 um2 (eighth pass); 53,061 um2 for the frozen netlist at 52%; 56,905 um2 for the revised netlist at 52%; 59,542 um2 with the burst path at 52% | missed | gse-final-8; gse-synth-5, faab10c; gse-synth-6, 1841eda; gse-synth-7, 9404e8a |
+| placed cells (fill and taps aside) | about 50,000 (estimate) | 196,907 routed (eighth pass); 145,012 synthesized with the burst path (135,580 before it) | missed | gse-final-8; gse-synth-7, 9404e8a |
 | setup at SS with aging, placed | 0 | +0.57 ps on the revised RTL at 52% after the balanced tree (gse-balance-15), +5.8 ps placed (the coalescer's selection and merge paths out of the worst 20); +7.1 ps on the frozen netlist at 52% placed by timing, -17.9 ps by wire length | met | gse-balance-15, gse-place-15, 584ed56; gse-place-13; gse-place-12, faab10c |
 | setup at SS with aging, global route | 0 | -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-19, 584ed56 |
 | setup at SS with aging, routed | 0 | -261.3 ps in the end-of-life report (TNS -125.4 ns, 1,989 endpoints; worst host_wr_valid into the host write clock gates, which the revised RTL removes); sign-off on gse-final-6: -561.7 ps | missed | gse-handoff-1 on gse-final-8, 6c0c82f; gse-signoff-7 |
