@@ -193,22 +193,25 @@ files and the assembly banks sit at the right edge, the far side from the entry,
 centre. It has three parts:
 
 - a trunk from the entry along M6 and M7 to a root at the die centre,
-- a two-level H-tree on M6 and M7 from the root through a branch inverter on each side to the taps, each a placed
-  inverter at the mean place of its sinks,
-- below each tap, a tree built by clock_tree_synthesis with at most two buffer levels above the clock gates.
+- a two-level H-tree on M6 and M7 from the root through a branch inverter on each side and a quadrant inverter to
+  24 taps, each a placed inverter at the mean place of the cells it serves,
+- below each tap, exactly two levels of our own placed buffers (upper and lower, BUFx16f) above the cells that clock
+  the registers: the gate copies, a BUFx12f leaf buffer for each group of registers without a gate, and a buffer for
+  each SRAM clock pin.
 
 Clock buffers and clock gates are SLVT. Clock gates serve groups of 16 flops or more in the RTL. The tree stage
 splits each gate into copies of ICGx8DC placed among their registers, so that the gates sit at the level of the
 leaf buffers and gated and free registers have the same depth. Each SRAM clock pin gets its own buffer on the
-register tree, hung after the tree is built. What remains after the tree is balanced with delay cells at the input
-of each leaf driver, up to the latest group's latency. Skew is held to 80 ps over all registers and macro clock
+register tree. A lower buffer drives at most 40 fF of clock pins within 50 um, an upper buffer at most six lower
+buffers and a tap at most 120 clocking cells, so gated and free registers lie at the same depth. What remains is
+balanced with delay cells in front of upper and lower buffers only, never in front of a gate or a leaf buffer,
+because every delay cell adds a clock net above the leaves that must reach M6 and M7. Skew is held to 80 ps over all registers and macro clock
 pins.
 
 Budget
 ~~~~~~
 
-The insertion cap of 350 ps at SS with the grade is split at the output of the tap inverters, where our own
-structure hands over to the tree builder. The tree stage reports the three parts for the latest and for the
+The insertion cap of 350 ps at SS with the grade is split at the output of the tap inverters. The tree stage reports the three parts for the latest and for the
 earliest register.
 
 .. list-table::
@@ -272,11 +275,11 @@ placed at the stage points before the rest of the tree is built. The global rout
 congestion and starts its congestion passes again, so it routes them without the rule on straight guides, and the
 rule is put back for detailed routing, which draws them at 0.16 um.
 
-The number of taps follows from the depth rule. The tree builder clusters the gates by six under a leaf buffer, and
-a BUFx16f drives about eight loads within the 60 ps clock transition (into 60 fF it gives 50 ps at SS). Two levels
-below a tap therefore reach about 8 x 8 x 6 = 384 gate copies. The first pass had 1,646 copies, most of them in the
-east half, so the tree needs at least five taps, set by region from the gate count, with a second tap in any
-quadrant that holds more than 384. Gates that share an enable are merged where their enables allow it, and the tree
+The number of taps follows from the depth rule. A BUFx16f drives about eight loads within the 60 ps clock
+transition (into 60 fF it gives 50 ps at SS), and the clock tree builder of the first passes clustered the gates
+by four to six and went three to five levels deep. Our own two levels below each tap take a lower buffer for at
+most 40 fF of clock pins and an upper buffer for six lower ones, so 24 taps serve the revised RTL's 1,641 gate
+copies, 559 leaf buffers and 15 SRAM clock pins (runs/gse-clock-tree52.rst). Gates that share an enable are merged where their enables allow it, and the tree
 stage makes each copy serve as many registers as its load and spread allow. Fewer, larger gates leave fewer nets
 above the leaves.
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/trunk_guides.tcl
 read_db $build/cts.odb
 load_corners
 read_constraints
@@ -26,6 +27,7 @@ proc driver_of {pin} {
     error "no driver on [[$pin getNet] getName]"
 }
 estimate_parasitics -placement
+trunk_wide_parasitics
 
 # MIXED CLOCK DRIVERS
 # A tree buffer that drives registers beside other tree buffers or gates hands its registers to a buffer of their
@@ -60,10 +62,15 @@ foreach inst [$block getInsts] {
 puts "mixed clock drivers split: $mixed"
 detailed_placement
 estimate_parasitics -placement
+trunk_wide_parasitics
 
 # BALANCE
-# Each group of sinks with one driver is delayed by a chain of buffers at the driver's input until its mean latency
-# at SS comes within one buffer delay of the latest group at the start. Later rounds correct the estimate.
+# The groups of sinks below each upper and lower buffer of the tree are brought towards the latest group's mean
+# latency at SS. Every delay cell is a clock net above the leaves, to be routed on M6 and M7 like the tree, so a
+# delay goes in at the highest buffer below which every group is early by at least one cell, and the buffers below
+# it get only what is left. Gates and leaf buffers get none. A delay cell in front of a gate takes 5.4 fF off the
+# lower buffer above it, which then clocks the gate's neighbours earlier, and the first tree of this kind grew from
+# 643 to 3,664 delay cells over three rounds that way. Later rounds correct the estimate.
 proc sink_groups {} {
     set groups {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -83,20 +90,36 @@ proc sink_groups {} {
     }
     return $groups
 }
-# A driver that also clocks a gate is left alone, since its delay would move the gated groups too.
-proc drives_gate {driver} {
-    foreach pin [[[$driver findITerm [expr {[$driver findITerm Y] ne "NULL" ? "Y" : "GCLK"}]] getNet] getITerms] {
-        if {[string match ICG* [[[$pin getInst] getMaster] getName]] && [$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "CLK"} { return 1 }
+proc clock_input {inst} { $inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}] }
+
+# The cells on the way from a group's driver up to its tap, the driver first. A group without a tap (apb_clk)
+# has only its driver.
+proc tree_path {driver} {
+    set path [list $driver]
+    set inst $driver
+    while {![string match clock_tap_* [$inst getName]]} {
+        set net [[clock_input $inst] getNet]
+        set above ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set above [$pin getInst] } }
+        if {$above eq "" || ![regexp {^clock_(tap|upper|lower|delay)_} [$above getName]]} {
+            return [expr {[string match clock_tap_* [[lindex $path end] getName]] ? $path : [list $driver]}]
+        }
+        if {![string match clock_delay_* [$above getName]]} { lappend path $above }
+        set inst $above
     }
-    return 0
+    return $path
 }
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
-set balance_step 12                       ;# ps, about one delay buffer at SS
+# A BUFx2 in front of a tree buffer takes 20 to 23 ps at SS with the grade, not the 12 ps once assumed, and with
+# that figure the chains overshot the latest group by up to 30 ps.
+set balance_step 22                       ;# ps
 set balance_rounds 3
 set delays 0
+set delay_points 0
 set targets {}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     estimate_parasitics -placement
+    trunk_wide_parasitics
     set means {}
     dict for {group times} [sink_groups] {
         dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -107,21 +130,51 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} { dict set targets $clock $mean }
         }
     }
-    set added 0
+
+    # The least lead of the groups below each tree cell, and the cells from the taps down
+    set lead {}
+    set paths {}
     dict for {group mean} $means {
         lassign $group clock driver
-        if {[dict get $targets $clock] - $mean < $balance_step || [drives_gate $driver]} continue
-        set pin [$driver findITerm [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]]
-        lassign [$driver getLocation] x y
-        for {set count [expr {int(([dict get $targets $clock] - $mean) / $balance_step)}]} {$count > 0} {incr count -1} {
-            set output [clock_buffer clock_delay_[incr delays] $clock_delay_buffer [expr {$x / double($dbu)}] \
-                [expr {$y / double($dbu)}] [$pin getNet]]
-            $pin disconnect
-            $pin connect $output
-            incr added
+        set path [tree_path $driver]
+        dict set paths $driver $path
+        set ahead [expr {[dict get $targets $clock] - $mean}]
+        foreach inst $path {
+            if {![dict exists $lead $inst] || $ahead < [dict get $lead $inst]} { dict set lead $inst $ahead }
         }
     }
-    puts "balance round $round: latest groups [dict map {clock time} $targets {format %.1f $time}], $added buffers added"
+    set added 0
+    set given {}
+    foreach offset {0 1 2 3} {
+        dict for {driver path} $paths {
+            if {$offset >= [llength $path]} continue
+            set inst [lindex $path end-$offset]
+            if {[dict exists $given $inst]} continue
+            if {![regexp {^clock_(upper|lower)_} [$inst getName]]} {
+                dict set given $inst 0.0
+                continue
+            }
+            set above 0.0
+            foreach ancestor [lrange $path [expr {[llength $path] - $offset}] end] {
+                set above [expr {$above + [dict get $given $ancestor]}]
+            }
+            set count [expr {int(([dict get $lead $inst] - $above) / $balance_step)}]
+            dict set given $inst [expr {$count * $balance_step}]
+            if {$count < 1} continue
+            set pin [clock_input $inst]
+            lassign [$inst getLocation] x y
+            for {} {$count > 0} {incr count -1} {
+                set output [clock_buffer clock_delay_[incr delays] $clock_delay_buffer [expr {$x / double($dbu)}] \
+                    [expr {$y / double($dbu)}] [$pin getNet]]
+                $pin disconnect
+                $pin connect $output
+                incr added
+            }
+            incr delay_points
+        }
+    }
+    puts "balance round $round: latest groups [dict map {clock time} $targets {format %.1f $time}], $added delay cells\
+        added, $delay_points places with delay cells so far"
     if {!$added} break
 }
 detailed_placement
@@ -134,6 +187,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+trunk_wide_parasitics
 
 # Electrical repair buffers the long enable nets of the gate copies first. Setup repair then runs with the test
 # ports low. Without an iteration limit it worked on the request_line paths for over 25 minutes, and with a limit
@@ -143,6 +197,7 @@ repair_design -max_wire_length 80
 set test_ports {scan_en scan_mode}
 set_case_analysis 0 [get_ports $test_ports]
 estimate_parasitics -placement
+trunk_wide_parasitics
 repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
 unset_case_analysis [get_ports $test_ports]
 detailed_placement
@@ -152,6 +207,7 @@ global_connect
 # CHECKS
 check_placement -verbose
 estimate_parasitics -placement
+trunk_wide_parasitics
 report_to balance_timing.txt {
     puts "CLOCKS"
     report_clock_latency

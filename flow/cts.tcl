@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/trunk_guides.tcl
 read_db $build/place.odb
 load_corners
 read_constraints
@@ -21,9 +22,40 @@ proc clock_buffer {name master x y input} {
     return $output
 }
 
+# Groups of sink pins by halving at the median along the longer side, until a group weighs at most limit and spans
+# at most span um (width plus height). A pin weighs 1 unless the weights give its input capacitance.
+proc split_sinks {pins limit span {weights {}}} {
+    set points [lmap pin $pins { list $pin {*}[[$pin getInst] getLocation] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set weight 0.0
+    foreach pin $pins {
+        set master [[[$pin getInst] getMaster] getName]
+        set weight [expr {$weight + ([dict exists $weights $master] ? [dict get $weights $master] : 1)}]
+    }
+    if {$weight <= $limit && $width + $height <= $span * $::dbu} { return [list $pins] }
+    if {[llength $pins] < 2} { return [list $pins] }
+    set index [expr {$width > $height ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span $weights] \
+        [split_sinks [lrange $sorted $half end] $limit $span $weights]]
+}
+proc centre_of {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    return [list [expr {$x / [llength $pins] / $::dbu}] [expr {$y / [llength $pins] / $::dbu}]]
+}
+
 # MACRO CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own, clocked well before the registers, so their clock
-# pins leave the net now and hang on the register tree once it is built.
+# The SRAM clock pins leave the clock net now and get their own buffer beside the pin below.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -36,38 +68,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATE SPLITTING
-# A gate whose registers spread over the die needs a deep tree of its own, and the first tree put the latest
-# registers 510 ps behind the clock port. Each gate is therefore split into equal copies that serve at most 24
-# registers each, within 30 um of each other, and stand among them. Every gate then sits at the level of a leaf buffer and drives its
-# registers directly, which also balances gated registers against free ones. The copies are of the x8 gate. The
-# x2 of synthesis gave 160 ps of slew on 23 registers, and the x4 took 34 ps to clock 16 registers at SS where the
-# x8 takes 23 ps. The x8's clock pin of 5.9 fF gives part of that back in the leaf buffer above it.
+# A gate whose registers spread over the die needs a deep tree of its own. Each gate is therefore split into equal
+# copies that serve at most 24 registers each, within 30 um of each other, and stand among them. The copies are of
+# the x8 gate. The x2 of synthesis gave 160 ps of slew on 23 registers, and the x4 took 34 ps to clock 16
+# registers at SS where the x8 takes 23 ps.
 set gate_group_max 24
 set gate_group_span 30.0                  ;# um, width plus height of a group
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
-proc split_sinks {pins} {
-    set points [lmap pin $pins { list $pin {*}[[$pin getInst] getLocation] }]
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $pins] <= $::gate_group_max && $width + $height <= $::gate_group_span * $::dbu} { return [list $pins] }
-    if {[llength $pins] < 2} { return [list $pins] }
-    set index [expr {$width > $height ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
-}
-proc centre_of {pins} {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-        lassign [[$pin getInst] getLocation] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-    }
-    return [list [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]]
-}
 set gates [lmap inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set inst
@@ -76,9 +83,9 @@ set copies 0
 foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
     set loads [lmap pin [$output getITerms] { if {[$pin isOutputSignal]} continue; set pin }]
-    set groups [split_sinks $loads]
+    set groups [split_sinks $loads $gate_group_max $gate_group_span]
     $gate swapMaster $gate_master
-    $gate setLocation {*}[centre_of [lindex $groups 0]]
+    $gate setLocation {*}[lmap value [centre_of [lindex $groups 0]] { expr {round($value * $dbu)} }]
     for {set group 1} {$group < [llength $groups]} {incr group} {
         set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split$group"]
         foreach name {CLK ENA SE} { [$copy findITerm $name] connect [[$gate findITerm $name] getNet] }
@@ -89,25 +96,84 @@ foreach gate $gates {
             $pin disconnect
             $pin connect $net
         }
-        $copy setLocation {*}[centre_of [lindex $groups $group]]
+        $copy setLocation {*}[lmap value [centre_of [lindex $groups $group]] { expr {round($value * $dbu)} }]
         $copy setPlacementStatus PLACED
         incr copies
     }
 }
 puts "clock gates: [llength $gates] split into [expr {[llength $gates] + $copies}]"
 
-# TRUNK
-# The clock enters at the bottom-left corner and runs on M6 and M7 to the root at the centre of the core. Inverters
-# in place of buffers halve the delay of each stage. With the two of the H-tree the count is even, so the taps
-# see the clock's own polarity.
-set entry_x [expr {[$core xMin] / double($dbu) + 1.0}]
-set entry_y [expr {[$core yMin] / double($dbu) + 1.0}]
+# LEAF BUFFERS
+# Registers without a gate are grouped like the gate copies and get a buffer of their own, and every SRAM clock
+# pin gets one beside it, outside the macro. Every sink then hangs one cell below the second buffer level, so gated
+# and free registers have the same depth. The x12 buffer on 24 registers takes about as long as the x8 gate, and
+# the mean latencies of the gated and the free registers came within 1 ps of each other at SS.
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_macro_buffer BUFx12f_ASAP7_75t_SL
+set clock [$block findNet core_clk]
+set free [lmap pin [$clock getITerms] {
+    if {![$pin isInputSignal] || [string match ICG* [[[$pin getInst] getMaster] getName]]} continue
+    set pin
+}]
+set leaf_count 0
+foreach group [split_sinks $free $gate_group_max $gate_group_span] {
+    set output [clock_buffer clock_leaf_[incr leaf_count] $clock_leaf_buffer {*}[centre_of $group] $clock]
+    foreach pin $group {
+        $pin disconnect
+        $pin connect $output
+    }
+}
+set macro_count 0
+foreach pin $macro_clock_pins {
+    lassign [$pin getAvgXY] found x y
+    set box [[$pin getInst] getBBox]
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? $x / double($dbu) - 3.0 : $x / double($dbu) + 3.0}]
+    set output [clock_buffer clock_macro_[incr macro_count] $clock_macro_buffer $x [expr {$y / double($dbu)}] $clock]
+    $pin connect $output
+}
+puts "leaf buffers: $leaf_count for [llength $free] free registers, $macro_count for SRAM clock pins"
+
+# TAP GROUPS
+# The cells that clock the registers (gate copies, leaf buffers, SRAM buffers) are split by quadrant and then into
+# tap groups of at most 120. Below each tap, an upper level of buffers drives a lower level, and each lower buffer
+# drives at most 40 fF of their clock pins within 50 um. That keeps every tap's tree at two buffer levels above the
+# gates. The lower groups are limited by load rather than count, because a gate's clock pin takes 5.9 fF and a leaf
+# buffer's 2.3 fF. Groups of at most twelve cells spread the lower buffers' delays over 23 ps, and groups of 40 fF
+# over 13 ps.
+set tap_group_max 120
+set lower_group_load 40.0                 ;# fF of clock pins
+set lower_group_span 50.0                 ;# um, width plus height
+set upper_group_max 6
+set pin_loads {}
+foreach master [list [$gate_master getName] $clock_leaf_buffer $clock_macro_buffer] {
+    set port [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    dict set pin_loads $master [get_property [lindex [get_lib_pins */$master/$port] 0] capacitance]
+}
+set leaf_drivers [lmap pin [$clock getITerms] { if {![$pin isInputSignal]} continue; set pin }]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu - 4.0}]
-set trunk_segments 3
+set quadrant_drivers {}
+foreach pin $leaf_drivers {
+    lassign [[$pin getInst] getLocation] x y
+    set side [expr {$x < $centre_x * $dbu ? "west" : "east"}]
+    set level [expr {$y < $centre_y * $dbu ? "south" : "north"}]
+    dict lappend quadrant_drivers ${side}_$level $pin
+}
+set tap_groups {}
+dict for {quadrant pins} $quadrant_drivers {
+    dict set tap_groups $quadrant [split_sinks $pins $tap_group_max 1e6]
+}
+
+# TRUNK
+# The clock enters at the bottom-left corner and runs on M6 and M7 to the root at the centre of the core. Inverters
+# in place of buffers halve the delay of each stage. The trunk's three and the H-tree's three make the count even,
+# so the taps see the clock's own polarity.
+set entry_x [expr {[$core xMin] / double($dbu) + 1.0}]
+set entry_y [expr {[$core yMin] / double($dbu) + 1.0}]
+set trunk_segments 2
 set clock_trunk_buffer CKINVDCx20_ASAP7_75t_SL
+if {($trunk_segments + 1 + 3) % 2} { error "an odd number of inverters from the clock port to the taps" }
 set net [$block findNet core_clk]
-set sinks [$net getITerms]
 for {set step 0} {$step <= $trunk_segments} {incr step} {
     set x [expr {$entry_x + ($centre_x - $entry_x) * $step / $trunk_segments}]
     set y [expr {$entry_y + ($centre_y - $entry_y) * $step / $trunk_segments}]
@@ -116,130 +182,110 @@ for {set step 0} {$step <= $trunk_segments} {incr step} {
 set root $net
 
 # H-TREE
-# Two levels to one tap in each quadrant. The right taps stand west of the register-file columns, whose halos
-# leave no rows at the quadrant centre.
+# The root drives a branch inverter for each half, and each branch one inverter per quadrant, which drives the
+# quadrant's taps. A quadrant inverter stands at the mean place of its taps, and a branch between its two.
 set clock_tree_buffer CKINVDCx20_ASAP7_75t_SL
-set right_tap_fraction 0.71
-set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-set left_x [expr {[$core xMin] / double($dbu) + $core_width / 4}]
-set right_x [expr {[$core xMin] / double($dbu) + $core_width * $right_tap_fraction}]
-set low_y [expr {[$core yMin] / double($dbu) + $core_height / 4}]
-set high_y [expr {[$core yMin] / double($dbu) + $core_height * 3 / 4}]
-# A quadrant with more than 500 gates gets a second tap beside the first, and its sinks are split at the median x of
-# its gates, so each tap takes half of them. The north-west quadrant holds 652 gates, whose tree was a level deeper
-# than any other.
-set gate_tap_limit 500
-set quadrant_sinks {}
-foreach pin $sinks {
-    lassign [[$pin getInst] getLocation] x y
-    set side [expr {$x < $centre_x * $dbu ? "west" : "east"}]
-    set level [expr {$y < $centre_y * $dbu ? "south" : "north"}]
-    dict lappend quadrant_sinks ${side}_$level $pin
+set quadrant_places {}
+dict for {quadrant groups} $tap_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach group $groups {
+        lassign [centre_of $group] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    dict set quadrant_places $quadrant [list [expr {$sum_x / [llength $groups]}] [expr {$sum_y / [llength $groups]}]]
 }
-set taps {}
-foreach {side x} [list west $left_x east $right_x] {
-    set branch [clock_buffer clock_branch_$side $clock_tree_buffer $x $centre_y $root]
-    foreach {level y} [list south $low_y north $high_y] {
-        set pins [dict get $quadrant_sinks ${side}_$level]
-        set gate_count 0
-        foreach pin $pins { if {[string match ICG* [[[$pin getInst] getMaster] getName]]} { incr gate_count } }
-        set groups [list $pins]
-        if {$gate_count > $gate_tap_limit} {
-            set gate_xs [lsort -integer [lmap pin $pins {
-                if {![string match ICG* [[[$pin getInst] getMaster] getName]]} continue
-                lindex [[$pin getInst] getLocation] 0
-            }]]
-            set split_x [lindex $gate_xs [expr {[llength $gate_xs] / 2}]]
-            set groups [list {} {}]
-            foreach pin $pins {
-                lset groups [expr {[lindex [[$pin getInst] getLocation] 0] < $split_x ? 0 : 1}] end+1 $pin
-            }
-        }
-        set part 0
-        foreach group $groups {
-            set name clock_tap_${side}_$level
-            if {[llength $groups] > 1} { append name _[incr part] }
-            # Each tap stands at the mean place of its sinks. At the quadrant's centre, a split quadrant's second
-            # tap drove leaves 40 to 70 um east of it, three or four buffer levels deep (clock trace of gse-final-5).
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach pin $group {
-                lassign [[$pin getInst] getLocation] pin_x pin_y
-                set sum_x [expr {$sum_x + $pin_x}]
-                set sum_y [expr {$sum_y + $pin_y}]
-            }
-            set tap_x [expr {$sum_x / [llength $group] / $dbu}]
-            set tap_y [expr {$sum_y / [llength $group] / $dbu}]
-            puts [format "clock tap %s: %d sinks, at (%.1f, %.1f) um, quadrant centre (%.1f, %.1f) um" $name \
-                [llength $group] $tap_x $tap_y $x $y]
-            set tap [clock_buffer $name $clock_tree_buffer $tap_x $tap_y $branch]
-            dict set taps $name $tap
-            foreach pin $group {
-                $pin disconnect
-                $pin connect $tap
-            }
-        }
+set quadrant_nets {}
+foreach side {west east} {
+    set branch_x [expr {([lindex [dict get $quadrant_places ${side}_south] 0] + \
+        [lindex [dict get $quadrant_places ${side}_north] 0]) / 2}]
+    set branch [clock_buffer clock_branch_$side $clock_tree_buffer $branch_x $centre_y $root]
+    foreach level {south north} {
+        dict set quadrant_nets ${side}_$level [clock_buffer clock_quadrant_${side}_$level $clock_tree_buffer \
+            {*}[dict get $quadrant_places ${side}_$level] $branch]
     }
 }
 set trunk_insts [lmap inst [$block getInsts] {
-    if {![string match clock_* [$inst getName]]} continue
+    if {![string match clock_* [$inst getName]] || [string match clock_leaf_* [$inst getName]] ||
+        [string match clock_macro_* [$inst getName]]} continue
     set inst
 }]
 detailed_placement
 foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 
 # The trunk and H-tree nets are routed wide, for a fifth of the resistance. The kit's width table on M6 and M7
-# allows 0.032 um and then 0.16 um, so the rule takes 0.16 um with double spacing.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+# allows 0.032 um and then 0.16 um, and its spacing table asks 0.072 um beside any wire wider than 0.032 um.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach inst $trunk_insts { assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName] }
 
-# LEAF TREES
-# Clock wires are estimated as M6. That holds for the trunk and the nets above the leaves, and the leaf nets are
-# short enough for the error to stay small.
-set_wire_rc -clock -layer M6
-# Every tap and the APB clock get a tree of their own. The gates' outputs need none.
-set clock_leaf_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set tree_nets [concat [lmap net [dict values $taps] {$net getName}] apb_clk]
-# The tree builder takes the gates for macro pins and clusters them by four by default, which made the gate tree of
-# the north-west tap (652 gates) five buffers deep. Clusters of six keep every gate tree at four or less.
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_leaf_buffers \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -macro_clustering_size 6 \
-    -apply_ndr none -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-
-proc driver_of {pin} {
-    foreach other [[$pin getNet] getITerms] { if {[$other isOutputSignal]} { return [$other getInst] } }
-    error "no driver on [[$pin getNet] getName]"
-}
-
-# MACRO CLOCK BUFFERS
-# Each SRAM clock pin gets its own buffer, fed from the net one level above the nearest leaf buffer of a core_clk
-# tap. Fed at the
-# leaf buffer's own input, the pins came 30 ps after the registers, since the buffer and the pin's load are slower
-# than a leaf buffer and a register.
-set clock_macro_buffer BUFx8_ASAP7_75t_SL
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf*clock_tap_* [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    foreach pin [$output getITerms] {
-        if {[regexp {^(SDFH|DFFHQN)} [[[$pin getInst] getMaster] getName]]} { lappend leaf_buffers $inst; break }
+# TAPS AND THE TWO BUFFER LEVELS
+set clock_tap_buffer CKINVDCx20_ASAP7_75t_SL
+set clock_level_buffer BUFx16f_ASAP7_75t_SL
+set lower_count 0
+set upper_count 0
+dict for {quadrant groups} $tap_groups {
+    set part 0
+    foreach group $groups {
+        set name clock_tap_${quadrant}_[incr part]
+        set tap [clock_buffer $name $clock_tap_buffer {*}[centre_of $group] [dict get $quadrant_nets $quadrant]]
+        set lower_inputs {}
+        foreach lower_group [split_sinks $group $lower_group_load $lower_group_span $pin_loads] {
+            set output [clock_buffer clock_lower_[incr lower_count] $clock_level_buffer {*}[centre_of $lower_group] $tap]
+            foreach pin $lower_group {
+                $pin disconnect
+                $pin connect $output
+            }
+            lappend lower_inputs [[$block findInst clock_lower_$lower_count] findITerm A]
+        }
+        set upper_groups [split_sinks $lower_inputs $upper_group_max 1e6]
+        foreach upper_group $upper_groups {
+            set output [clock_buffer clock_upper_[incr upper_count] $clock_level_buffer {*}[centre_of $upper_group] $tap]
+            foreach pin $upper_group {
+                $pin disconnect
+                $pin connect $output
+            }
+        }
+        puts [format "clock tap %s: %d cells below %d lower and %d upper buffers, at (%.1f, %.1f) um" $name \
+            [llength $group] [llength $lower_inputs] [llength $upper_groups] {*}[centre_of $group]]
     }
 }
-set count 0
-foreach pin $macro_clock_pins {
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    foreach inst $leaf_buffers {
-        lassign [$inst getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
-    }
-    set name clock_macro_[incr count]
-    set output [clock_buffer $name $clock_macro_buffer [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}] \
-        [[[driver_of [$best findITerm A]] findITerm A] getNet]]
-    $pin connect $output
-}
+if {[llength [$clock getITerms]] != 1} { error "core_clk still drives [expr {[llength [$clock getITerms]] - 1}] cells" }
 detailed_placement
+foreach inst [$block getInsts] { if {[string match clock_tap_* [$inst getName]]} { $inst setPlacementStatus FIRM } }
+
+# APB CLOCK
+# apb_clk clocks about twenty registers near the APB pins and gets a tree from the tree builder.
+set_wire_rc -clock -layer M6
+clock_tree_synthesis -clk_nets apb_clk -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# TREE REPORT
+# Latency at SS with the grade of the latest and the earliest core_clk register, split at its tap against the
+# budget of 190 ps to the tap output, 130 ps below it and 30 ps left of the 350 ps cap. Clock wires are estimated
+# as M6 and the trunk nets at their rule's width.
+estimate_parasitics -placement
+trunk_wide_parasitics
+set arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_full_name [get_property $pin clocks]] ne "core_clk" || [get_property $pin lib_pin_name] ne "CLK"} continue
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+}
+set arrivals [lsort -real -index 1 $arrivals]
+report_to cts_clock.txt {
+    puts [format "%-10s %10s %10s %10s  %s" sink "to tap" "below" "left" register]
+    foreach {label entry} [list latest [lindex $arrivals end] earliest [lindex $arrivals 0]] {
+        lassign $entry pin arrival
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        while {![string match clock_tap_* [$inst getName]]} {
+            set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+            foreach other [[$input getNet] getITerms] { if {[$other isOutputSignal]} { set inst [$other getInst] } }
+        }
+        set tap [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        puts [format "%-10s %10.1f %10.1f %10.1f  %s below %s" $label $tap [expr {$arrival - $tap}] \
+            [expr {350 - $arrival}] [get_full_name $pin] [$inst getName]]
+    }
+}
 write_db $build/cts.odb

@@ -38,11 +38,11 @@ $(GSE_BUILD)/global_place.md5: $(GSE_BUILD)/scan.odb flow-always
 $(GSE_BUILD)/place.md5: $(GSE_BUILD)/global_place.odb flow-always
 	$(call stamp,$< flow/place.tcl flow/picture.py $(FLOW_COMMON) $(FLOW_SDC))
 $(GSE_BUILD)/cts.md5: $(GSE_BUILD)/place.odb flow-always
-	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call stamp,$< flow/cts.tcl flow/trunk_guides.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(GSE_BUILD)/balance.md5: $(GSE_BUILD)/cts.odb flow-always
-	$(call stamp,$< flow/balance.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call stamp,$< flow/balance.tcl flow/trunk_guides.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(GSE_BUILD)/groute.md5: $(GSE_BUILD)/balance.odb flow-always
-	$(call stamp,$< flow/groute.tcl flow/pin_keepout.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call stamp,$< flow/groute.tcl flow/pin_keepout.tcl flow/trunk_guides.tcl $(FLOW_COMMON) $(FLOW_SDC))
 $(GSE_BUILD)/droute.md5: $(GSE_BUILD)/groute.odb flow-always
 	$(call stamp,$< flow/droute.tcl flow/trunk_guides.tcl $(FLOW_COMMON))
 $(GSE_BUILD)/eco.md5: $(GSE_BUILD)/droute.odb flow-always

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/trunk_guides.tcl
 read_db $build/balance.odb
 load_corners
 set ::clock_tree_built 1
@@ -116,8 +117,11 @@ proc hold_chain {iterm need} {
     $iterm connect $net
     return [llength $cells]
 }
+# No estimate reads the trunk's rule, and at the default width the taps came 54 ps apart instead of 14 ps, so
+# every estimate below is followed by the rule's own model on the trunk nets, as in the tree and balance stages.
 for {set round 1} {$round <= $hold_rounds} {incr round} {
     estimate_parasitics -placement
+    trunk_wide_parasitics
     set fixed 0
     set skipped 0
     set added 0
@@ -151,12 +155,14 @@ global_connect
 # load violators took 5,051 buffers, whose 22,046 nets the ECO stage's incremental global route had not rerouted after
 # 43 minutes (run gse-eco-1). They are therefore repaired here, on placement parasitics, before any wire is laid.
 estimate_parasitics -placement
+trunk_wide_parasitics
 set start [clock seconds]
 repair_design
 puts "repair_design before routing took [expr {[clock seconds] - $start}] s"
 detailed_placement
 global_connect
 estimate_parasitics -placement
+trunk_wide_parasitics
 report_worst_slack -min
 report_tns -min
 
@@ -206,6 +212,7 @@ puts "non-default rule put back on [expr {[llength $ndr_nets] / 2}] clock nets f
 # CHECKS
 check_placement -verbose
 estimate_parasitics -global_routing
+trunk_wide_parasitics
 report_to groute_timing.txt {
     puts "CONSTRAINTS"
     report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -103,3 +103,73 @@ proc straighten_trunk_guides {} {
     puts "trunk guides: $count nets given straight guides"
     return $count
 }
+
+# ESTIMATED PARASITICS AT THE RULE'S WIDTH
+# Neither the placement nor the global-route estimate reads a net's non-default rule, so both take the trunk at
+# the layers' default width. Each net with a rule therefore gets a pi model and an Elmore delay per load in place
+# of the estimate, along the shape of its guides (M6 along the driver's row, then M7 to each load). Resistance per
+# um is the kit's divided by the width ratio. Capacitance per um is taken as 1.5 times the default width's, an
+# assumption until the routed trunk is extracted. The models are lost at the next estimate_parasitics.
+set trunk_wide_capacitance 1.5
+proc trunk_wide_parasitics {} {
+    set file [open $::platform/setRC.tcl]
+    set text [read $file]
+    close $file
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        set per_um {}
+        foreach layer {M6 M7} {
+            if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text -> r c]} {
+                error "setRC.tcl gives no resistance and capacitance for $layer"
+            }
+            set tech_layer [$tech findLayer $layer]
+            set ratio [expr {[[$rule getLayerRule $tech_layer] getWidth] / double([$tech_layer getWidth])}]
+            dict set per_um $layer [list [expr {$r / $ratio}] [expr {$c * $::trunk_wide_capacitance}]]
+        }
+        lassign [dict get $per_um M6] r6 c6
+        lassign [dict get $per_um M7] r7 c7
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+            if {[$iterm isOutputSignal]} { set driver $point } else { lappend loads $point }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        lassign $driver dx dy
+        set xs [concat $dx [lmap load $loads { lindex $load 0 }]]
+        set row [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set total [expr {$row * $c6}]
+        foreach load $loads { set total [expr {$total + abs([lindex $load 1] - $dy) * $c7}] }
+        set total [expr {max($total, 0.001)}]
+        set resistance 0.0
+        set elmores {}
+        foreach load $loads {
+            lassign $load lx ly iterm
+            set r [expr {abs($lx - $dx) * $r6 + abs($ly - $dy) * $r7}]
+            set c [expr {abs($lx - $dx) * $c6 + abs($ly - $dy) * $c7}]
+            set master [[[$iterm getInst] getMaster] getName]
+            set pin_cap [get_property [lindex [get_lib_pins */$master/[[$iterm getMTerm] getName]] 0] capacitance]
+            set resistance [expr {max($resistance, $r)}]
+            lappend elmores [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                [expr {max($r * ($c / 2 + $pin_cap), 0.001)}]]
+        }
+        set driver_name "[[[lindex $driver 2] getInst] getName]/[[[lindex $driver 2] getMTerm] getName]"
+        # The models go to the command's scene only, so each scene (SS, FF) is made the command's in turn.
+        set command_scene [sta::cmd_scene]
+        foreach scene [get_scenes] {
+            sta::set_cmd_scene [sta::find_scene $scene]
+            sta::set_pi_model $driver_name [expr {$total / 6}] [expr {max(12 * $resistance / 25, 0.001)}] \
+                [expr {5 * $total / 6}]
+            foreach entry $elmores { sta::set_elmore $driver_name {*}$entry }
+        }
+        sta::set_cmd_scene $command_scene
+        incr count
+    }
+    puts "trunk parasitics at the rule's width on $count nets"
+}

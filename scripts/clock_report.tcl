@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/trunk_guides.tcl
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 350}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
@@ -10,7 +11,8 @@ foreach lib [concat [kit_libs L SS] [kit_libs SL SS] $macro_libs] { read_liberty
 
 # PARASITICS
 # They come before the SDC, which places the port budgets at the mean clock arrival of the built tree. Without a
-# SPEF, clock wires are estimated as M6, the layer of the nets above the leaves, as the clock tree stage does.
+# SPEF, clock wires are estimated as M6, the layer of the nets above the leaves, and the trunk nets at their
+# rule's width, as the clock tree stage does.
 if {$spef ne ""} {
     read_spef $spef
     set parasitics "read from $spef"
@@ -19,6 +21,10 @@ if {$spef ne ""} {
     set_wire_rc -clock -layer M6
     estimate_parasitics -placement
     set parasitics "estimated from placement (no SPEF given), clock wires as M6"
+    if {![info exists ::env(CHECK_DEFAULT_WIDTH)]} {
+        trunk_wide_parasitics
+        append parasitics ", nets with a non-default rule at its width"
+    }
 }
 
 # CONSTRAINTS
