@@ -544,3 +544,60 @@ pass's route at 40% had 463 after its fourth pass and 1 marker at the end (gse-d
 more slowly, with the passes under four minutes each from the fifth on. The session ended before the stage's 15
 passes and the final stage without the ECO had run, so the 52% core has no routed database, picture or extraction
 yet; the run starts again from gse-groute-18's stamps in the next session.
+
+Detailed route of the revised RTL at 52% (gse-droute-9) and its final stage without the ECO (gse-final-noeco-1)
+-------------------------------------------------------------------------------------------------------------
+
+The droute stage of commit e21fcea (the flow of 584ed56 with the routing stages on 10 threads) ran on gse-groute-19
+(132 overflowed tracks) from 12:04 to 15:24, 11,955 s, peak 30.9 GB. Violations after each of its 15 passes:
+
+.. code-block:: text
+
+   88863 34875 33904 8738 6937 5791 5271 4621 4069 3598 2855 2397 2132 1987 1663 1545
+
+It ended with 1,545 markers (734 end-of-line keep-out, 335 shorts, 179 end-of-line spacing, 151 metal spacing,
+111 cut spacing, 22 cut shorts) on M2 to M4 mostly. 1,382 of them lie in one 30 um square at x 60 to 90 um,
+y 150 to 180 um, beside the scatter data pins above the write-combine macros, where the global route's hold delay
+cells crowd the gcells (the clock record runs/gse-clock-tree52.rst counts 1,394 hold cells in that window for this
+tree). The frozen netlist's route at 52% (gse-droute-8) had 2,438 after six passes and this one 4,621, so the
+revision's extra 16,500 cells at the same outline cost routability in that corner. The total wire is 2,059,878 um.
+
+The ECO, reroute and final stages take about two and a quarter hours after the route, so the final stage ran
+directly on the detailed route (``make final-without-eco``, folder rev52-noeco) to give the 52% core its first
+routed, filled and extracted database and picture (doc/figures/gse_routed_52.png). Its timing at SS with the grade
+and FF, extracted:
+
+.. code-block:: text
+
+   HOLD AT SS AND FF, TEST PORTS FREE   worst slack min -55.93   tns min -1951.10
+   SETUP AT SS, TEST PORTS LOW          worst slack max -325.01  tns max -53704.46
+   u_wcb.merge_line[28]_reg/QN   u_wcb.hit_index[1]_reg/D          -325.01
+   host_wr_data[389] (input)     u_host_if.wr_entry1[389]_reg/D    -232.17
+   mc_rank_avail[2] (input)      u_coalescer.rank_avail[2]_reg/D   -55.93 (hold, FF)
+   max slew violators: 16,907 pins (no ECO repair); max capacitance and fanout: none
+
+.. list-table:: The revised RTL at 52%, global route to the routed and extracted database without the ECO
+   :header-rows: 1
+
+   * - figure
+     - gse-groute-19
+     - gse-final-noeco-1
+   * - setup at SS, ps (TNS, ns)
+     - -204.8 (-23.5)
+     - -325.0 (-53.7)
+   * - hold, ps
+     - -48.9
+     - -55.9
+   * - router markers
+     - (132 overflowed tracks)
+     - 1,545
+   * - area, um2 (utilization)
+     - 33,144
+     - 33,144 (63%)
+
+The worst setup paths are the two that the burst-path commit (9404e8a) cuts in the RTL: the write-combine hit
+lookup and the scatter data port, 120 ps and 70 ps worse extracted than estimated at global route. The hold misses
+are controller inputs into their port registers. The slew violators are those that the ECO stage repairs. This
+database serves as the 52% core's routed picture and routing record, and it is not a sign-off candidate: the next
+pass carries the burst-path RTL and the new clock tree, whose global route on this netlist removed the overflow in
+that corner (32 overflowed tracks, 911 hold cells in the window, runs/gse-clock-tree52.rst).

@@ -118,3 +118,5 @@ gse-groute-18,2026-12-23,ac01d17,groute at 52% (90 overflowed tracks),-377.6,-15
 gse-groute-19,2026-12-23,584ed56,groute of the revised RTL at 52% (132 overflowed tracks; worst the write-combine hit lookup),-204.8,-23475,-48.9,132,,33144,190579
 gse-droute-8,2026-12-23,ac01d17,droute at 52% on gse-groute-18 (stopped by the session's end after the sixth pass at 2438 violations),,,,,2438,,
 gse-synth-7,2026-12-23,9404e8a,synth with the burst path (52% outline 306.3 x 194.4 um),,,,,,26353,145012
+gse-droute-9,2026-12-23,e21fcea,droute of the revised RTL at 52% on gse-groute-19 (15 passes; 1382 of the markers beside the scatter data pins),,,,,1545,,
+gse-final-noeco-1,2026-12-23,e21fcea,final stage on gse-droute-9 without the ECO (extracted),-325.0,-53704,-55.9,,1545,33144,190579
