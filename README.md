@@ -21,9 +21,11 @@ Two netlists stand in this table. The routed figures come from the eighth pass, 
 starting utilization with the flow of commit 0ae50b6 (synthesis gse-synth-4 to final stage gse-final-8; records in
 runs/). Its hand-off views and end-of-life timing reports were made by `make handoff` at commit 6c0c82f
 (gse-handoff-1). The 52% passes on the frozen netlist (gse-place-12 to gse-groute-18) and on the revised RTL of
-commit 1841eda (gse-synth-6 onwards) have reached placement and global route, which is where the table quotes
-them. Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the revised RTL (run
-rev-function, commit 584ed56, with the bench cases of commit d54a141 for the mutants). Items marked open are listed
+commit 1841eda (gse-synth-6 onwards) have reached global route, and the revised RTL's 52% pass has one routed and
+extracted database without the ECO stage (gse-droute-9 and gse-final-noeco-1, flow of commit e21fcea), which is
+where the table quotes them. The new clock tree (commit d7ee40e) has been run to global route on the revised
+netlist (gse-clock-tree52). Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on
+the RTL with the burst path (run burst-function2, commit 9404e8a). Items marked open are listed
 in `signoff/pending` or below.
 
 | target | specification | measured | status | run, commit |
@@ -41,16 +43,16 @@ in `signoff/pending` or below.
 | placed cells (fill and taps aside) | about 50,000 (estimate) | 196,907 routed (eighth pass); 145,012 synthesized with the burst path (135,580 before it) | missed | gse-final-8; gse-synth-7, 9404e8a |
 | setup at SS with aging, placed | 0 | +0.57 ps on the revised RTL at 52% after the balanced tree (gse-balance-15), +5.8 ps placed (the coalescer's selection and merge paths out of the worst 20); +7.1 ps on the frozen netlist at 52% placed by timing, -17.9 ps by wire length | met | gse-balance-15, gse-place-15, 584ed56; gse-place-13; gse-place-12, faab10c |
 | setup at SS with aging, global route | 0 | -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-19, 584ed56 |
-| setup at SS with aging, routed | 0 | -261.3 ps in the end-of-life report (TNS -125.4 ns, 1,989 endpoints; worst host_wr_valid into the host write clock gates, which the revised RTL removes); sign-off on gse-final-6: -561.7 ps | missed | gse-handoff-1 on gse-final-8, 6c0c82f; gse-signoff-7 |
+| setup at SS with aging, routed | 0 | -325.0 ps at 52% on the revised RTL without the ECO (TNS -53.7 ns; worst the write-combine hit lookup and the scatter data port, both cut in commit 9404e8a); -261.3 ps in the end-of-life report (TNS -125.4 ns, 1,989 endpoints; worst host_wr_valid into the host write clock gates, which the revised RTL removes); sign-off on gse-final-6: -561.7 ps | missed | gse-final-noeco-1, e21fcea; gse-handoff-1 on gse-final-8, 6c0c82f; gse-signoff-7 |
 | hold at SS and FF | 0 ps | +17.8 ps at SS and -7.7 ps at FF (2 endpoints) in the end-of-life reports; sign-off on gse-final-6: -130.3 ps at FF | missed | gse-handoff-1 on gse-final-8; gse-signoff-7 |
-| clock insertion at SS, aged | at most 350 ps (190 to the taps, 130 below them, 30 margin) | 484.6 ps routed; the latest sink 260.2 ps to its tap and 224.4 ps below it | missed | gse-final-8, 0ae50b6 |
+| clock insertion at SS, aged | at most 350 ps (190 to the taps, 130 below them, 30 margin) | new tree at global route, estimated: 272.2 ps with the trunk at its rule's width (162.4 to the tap, 105.7 below it at the tree stage), 424.2 ps if the trunk were at the default width; not yet routed. Eighth pass routed: 484.6 ps | open | gse-clock-tree52, d7ee40e; gse-final-8, 0ae50b6 |
 | clock skew at SS, aged | at most 80 ps | 77.6 ps routed and extracted | met | gse-final-8, 0ae50b6 |
 | SLVT share | at most 25% of cells | 19.22% (37,854 of 196,907) | met | gse-final-8, 0ae50b6 |
-| global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17 |
-| detailed route violations | none | 9 router markers at one write-combine SRAM's pin edge (gse-reroute-1); the ECO now keeps its cells off macro pin edges, not yet routed | missed | gse-final-8, 0ae50b6 |
+| global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros, 132 on the revised RTL, 32 with the new clock tree | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17; gse-groute-19; gse-clock-tree52, d7ee40e |
+| detailed route violations | none | 1,545 markers at 52% after 15 passes, 1,382 of them beside the scatter data pins where hold cells crowd (gse-droute-9, e21fcea; no ECO or reroute); 9 router markers at one write-combine SRAM's pin edge (gse-reroute-1); the ECO now keeps its cells off macro pin edges, not yet routed | missed | gse-final-8, 0ae50b6 |
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops) | met | gse-final-8, 0ae50b6 |
 | four-state reset, control outputs | none unknown | 12 of 12 known (also on the revised RTL's synthesis) | met | gse-final-8, 0ae50b6 |
-| clock layers above the leaves | M6 and M7 apart from the via stacks at pins | 4,350 of 4,395 nets fail, 3,958 of them the balance stage's delay chains, and all 7 trunk and H-tree nets | missed | gse-final-8, 0ae50b6 (check of commit 76b5352) |
+| clock layers above the leaves | M6 and M7 apart from the via stacks at pins | new tree: 721 nets above the leaves (3,194 in the old), 662 with guides on M6 and M7 only, not yet routed (gse-clock-tree52); eighth pass: 4,350 of 4,395 nets fail, 3,958 of them the balance stage's delay chains, and all 7 trunk and H-tree nets | missed | gse-final-8, 0ae50b6 (check of commit 76b5352) |
 | LVS | clean | 5 shorts at the same SRAM pin edge (the seventh pass was clean) | missed | gse-signoff-9 on gse-final-8 |
 | DRC, kit deck, sampled | clean | no marker in the judged rules in 143 windows; 63,494 markers in 16 rules that stock blocks break too are not judged | met in the judged rules | gse-signoff-9 on gse-final-8 |
 | crossings | every crossing of its scheme | all pass | met | gse-signoff-4, gse-final-3 |
@@ -69,6 +71,13 @@ Closed:
 - The specification, plan and review table (doc/), revised for the split rank selection, the two-cycle merge, the
   burst path, the rules for clock gates, ports and long routes, the 52% outline and the clock budget, with review
   rows R22 to R35 and a testbench case or run for each.
+- The burst path for contiguous descriptors (commit 9404e8a): dense lines and merges at 500 per kcycle, with the
+  write-combine hit lookup registered as a compare vector and one port register per scatter data bit; bench,
+  coverage and mutants pass (burst-function2).
+- The clock tree restructured to the plan's budget (commit d7ee40e, runs/gse-clock-tree52.rst): 24 taps with two
+  buffer levels below each, 190 delay cells instead of 2,792, and the trunk rule's own parasitics in every estimate.
+  At global route on the revised netlist it gives setup -116.7 ps (was -204.8), hold -11.3 ps (-48.9) and 32
+  overflowed tracks (132).
 - The revised RTL (commit 1841eda, records in runs/rtl_freeze.rst): the coalescer's split selection and two-cycle
   merge, and the port, gate-enable and long-route rules in the host interface, write path, read path and
   write-combine buffer. Bench, coverage and mutants pass, and it meets setup at 52% when placed (+5.8 ps) and after the balanced tree
@@ -82,18 +91,17 @@ Closed:
 
 Open:
 
-- Routing at 52%: with the scatter data pins moved east of the write-combine macros (commit ac01d17) the frozen
-  netlist's global route keeps 90 overflowed tracks (gse-groute-18, runs/gse-groute.rst, congestion maps in
-  doc/figures/), with setup at -377.6 ps on the global route, led by the frozen RTL's scatter inputs. The revised
-  RTL's global route keeps 132 (gse-groute-19), with setup at -204.8 ps led by the write-combine buffer's hit
-  lookup over its 64 entries and the scatter inputs. The frozen netlist's detailed route at 52% (gse-droute-8) had
-  come down to 2,438 violations after six of its 15 passes when the session ended, so no 52% pass is routed yet.
-- The burst path for contiguous descriptors and the setup fixes at the write-combine hit lookup and the scatter
-  data port (runs/rtl_freeze.rst) have been synthesized (145,149 cells) but not placed or routed.
+- Routing at 52%: the revised RTL's detailed route (gse-droute-9) ended with 1,545 markers, 1,382 of them in the
+  30 um square beside the scatter data pins, where the old tree's hold cells crowd; its final stage without the ECO
+  (gse-final-noeco-1, doc/figures/gse_routed_52.png) has setup -325.0 ps and hold -55.9 ps extracted, with 16,907
+  slew violators that the ECO stage repairs. The pass with the burst path and the new clock tree has not been
+  routed.
+- The new clock tree rests on the trunk rule reaching the routed database: with the trunk at the default width
+  the estimate reads 424.2 ps of insertion. Detailed routing, extraction and the clock-layer check of the new tree
+  have not run.
 - The die-area goal: the revision added 12,385 synthesized cells, 11,000 of them in the coalescer's split
-  selection, and its 52% outline is 56,905 um2 against 54,100.
-- The clock tree has not been rebuilt to the new budget (wide trunk rule, more taps, two buffer levels below each),
-  so the insertion and clock-layer figures are the eighth pass's.
+  selection, and the burst path about 9,400 more (gse-synth-7, 145,012 cells), so the 52% outline is 59,542 um2
+  against 54,100.
 - Two mutants survive: a staging compare bit whose value never occurs (write_path.sv:106), and a counter's
   clock-gate enable that changes only power (apb_regs_counter.sv:17). The testbench may not reach inside the
   design and the mutants are built without the RTL's assertions, so no idle-activity assertion can catch the
@@ -103,8 +111,11 @@ Open:
   writes outside the table, the lookup's bypass), which the testbench covers.
 - One `make signoff` takes about 13 hours (runs/gse-signoff-time.rst), longer than a working session, so passes are
   built stage by stage across sessions, each stage rerun only when its inputs' content changes.
-- CI now takes about 75 minutes, over the 20 aimed at: the timing-driven placement adds about 40 minutes to the flow
-  through global placement.
+- CI took 60 minutes (3,625 s) on its last landing, over the 20 aimed at: the timing-driven global placement takes
+  about 50 of them (runs/gse-signoff-time.rst). The function checks now run beside the flow.
+- Yosys's read_slang elaborated a cast loop index (`incoming[3'(b - 1)]`) wrongly, which the mutant run's check on
+  Yosys's reading found; the RTL avoids that form now, and other cast indices were checked only through the bench
+  runs on Yosys's reading (runs/rtl_freeze.rst).
 - The global route differs slightly between runs of the same database on six threads (gse-groute-14 and 15).
 - SRAM timing rests on the kit's typical-only views with a 10% derate, so every figure that involves a macro is an
   estimate.
