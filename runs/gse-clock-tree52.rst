@@ -284,6 +284,52 @@ model in both directions, however. The global route of rev52 also timed its trun
 rerun with the model, and the hold repair of the new tree is now only as good as the model's 1.5 capacitance
 factor.
 
+The old tree routed at 52%
+--------------------------
+
+The revised RTL's detailed route with the old tree (gse-droute-9, final stage without the ECO, folder
+rev52-noeco) gives the first routed and extracted reading of the trunk model. The trunk and H-tree nets carry the
+rule in the routed database (``NONDEFAULTRULE clock_trunk``, M6 and M7 at 160 DEF units), and each trunk stage's
+wire takes 15.7 to 22.9 ps (``make clock-trace`` on the latest sink):
+
+.. code-block:: text
+
+   core_clk: 27153 sinks
+       insertion max 477.6 ps, min 361.3 ps, mean 391.7 ps, skew 116.4 ps
+       budget parts in ps            latest   earliest   budget
+           port to the tap           219.6      203.1      190  over
+           tap to the sink           258.1      158.2      130  over
+    135.9  rise  clock_trunk_3/Y        cell 24.1 ps
+    156.4  rise  clock_branch_west/A    net clock_trunk_3_output, fanout 2, wire 20.5 ps, routed M6 129.5 ...
+
+.. list-table:: The old tree at 52%, estimated against routed and extracted
+   :header-rows: 1
+
+   * - figure, ps
+     - tree stage, rule's width modelled
+     - tree stage, default width
+     - routed and extracted
+   * - port to the tap, latest sink
+     - 131.3
+     - 226.0
+     - 219.6
+   * - insertion max
+     - 299.7
+     - 389.3
+     - 477.6
+   * - skew
+     - 76.8
+     - 67.7
+     - 116.4
+
+The routed trunk reads close to the default-width estimate, not to the model's, although the rule's width is
+there. The model takes the wire's Elmore delay alone, at a fifth of the resistance, and gives 4 to 7 ps a stage.
+The extracted stages take two to three times that, and the cells after them are slower with the slower edges. So
+the model is optimistic by about 90 ps on the path to the taps, and the new tree's 162.4 ps to its taps (272.2 ps
+of insertion) must be read against that until the new tree is routed. The trees below the taps added 258 ps in the
+routed old tree against 168 ps estimated, with three BUFx16f levels, a leaf buffer and a delay cell in the path,
+which is what the new tree removes.
+
 What failed or was not checked
 ------------------------------
 
@@ -304,4 +350,4 @@ What failed or was not checked
   ``clk52/g2`` was drawn with the target's own command (``flow/congestion_map.py``).
 - The leaf buffers drive up to 24 registers like the gate copies, so the fanout limit of 16 in the balance stage
   reports 928 violators against 731 in rev52.
-- The plan's text still names clock_tree_synthesis for the leaf trees below the taps.
+- The plan's clocking section was brought to this tree with the commit that carried it.
