@@ -595,6 +595,21 @@ and FF, extracted:
      - 33,144
      - 33,144 (63%)
 
+``signoff run signoff/gse.toml -D build=.../rev52-noeco --only routing,lvs`` (run signoff-rev52-noeco) read the
+same corner:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 394 s
+           fail shorts: 157 shorts: hold_delay_4078_output to host_wr_data[201], _071841_ to _093391_ to
+           host_wr_data[114] to net60605, ... and 152 more
+   FAIL  routing      4 of 38 items passed, 1504 s
+           fail rules/Lef58EolKeepOut/M4: 268 ... VDD and net73203 at 77.153 173.049 um ...
+           fail rules/Lef58CutSpacingTable/V3: 69 ... _001636_ and _092949_ at 65.097 172.692 um ...
+
+Every marker and short quoted lies at x 60 to 90 um and y 163 to 179 um, among the scatter data nets and the
+global route's hold delay cells.
+
 The worst setup paths are the two that the burst-path commit (9404e8a) cuts in the RTL: the write-combine hit
 lookup and the scatter data port, 120 ps and 70 ps worse extracted than estimated at global route. The hold misses
 are controller inputs into their port registers. The slew violators are those that the ECO stage repairs. This
