@@ -121,3 +121,5 @@ gse-synth-7,2026-12-23,9404e8a,synth with the burst path (52% outline 306.3 x 19
 gse-droute-9,2026-12-23,e21fcea,droute of the revised RTL at 52% on gse-groute-19 (15 passes; 1382 of the markers beside the scatter data pins),,,,,1545,,
 gse-final-noeco-1,2026-12-23,e21fcea,final stage on gse-droute-9 without the ECO (extracted),-325.0,-53704,-55.9,,1545,33144,190579
 gse-clock-tree52,2026-12-23,d7ee40e,groute of the revised RTL at 52% with the new clock tree (clk52/g2; 24 taps; trunk at the rule's width in the estimates),-116.7,-3600,-11.3,32,,,182094
+gse-place-16,2026-12-23,d7ee40e,place with the burst path at 52% (global placement 2356 s),7.6,0,9.5,,,31500,
+gse-balance-16,2026-12-23,d7ee40e,new clock tree and balance with the burst path (insertion 274.7 ps and skew 32.8 ps at the trunk rule's width; hold before groute repair),5.0,0,-38.8,,,33317,
