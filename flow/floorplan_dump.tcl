@@ -24,13 +24,13 @@ foreach inst [$block getInsts] {
     puts $out "register $unit [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]"
 }
 
-# CLOCK TRUNK, H-TREE AND TAPS
+# CLOCK TRUNK, H-TREE, QUADRANTS AND TAPS
 set entry [lindex [[$block findBTerm core_clk] getBPins] 0]
 set box [$entry getBBox]
 puts $out "clock_entry [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]"
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^clock_(trunk|branch|tap)_} $name]} continue
+    if {![regexp {^clock_(trunk|branch|quadrant|tap)_} $name]} continue
     set box [$inst getBBox]
     set driver [[[$inst findITerm A] getNet] getName]
     puts $out "clock_buffer $name [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $driver"

@@ -616,3 +616,53 @@ are controller inputs into their port registers. The slew violators are those th
 database serves as the 52% core's routed picture and routing record, and it is not a sign-off candidate: the next
 pass carries the burst-path RTL and the new clock tree, whose global route on this netlist removed the overflow in
 that corner (32 overflowed tracks, 911 hold cells in the window, runs/gse-clock-tree52.rst).
+
+Global route with the burst path and the new clock tree (gse-groute-20)
+-----------------------------------------------------------------------
+
+The flow of commit d7ee40e on the RTL of commit 9404e8a (gse-synth-7, 145,012 cells, 297.6 by 185.8 um core)
+placed with +7.6 ps (gse-place-16, global placement 2,356 s), met setup after the new tree and balance (+5.0 ps,
+gse-balance-16; insertion 274.7 ps and skew 32.8 ps with the trunk at its rule's width), and routed globally with
+42 overflowed tracks (7 placed by the congestion report, doc/figures/gse_congestion_52_burst.png). Hold repair took
+6,688 cells in three rounds, 6 endpoints left for lack of setup slack.
+
+.. code-block:: text
+
+   HOLD AT SS AND FF, TEST PORTS FREE   worst slack min -19.72   tns min -71.05
+   SETUP AT SS, TEST PORTS LOW          worst slack max -248.59  tns max -19869.25
+   u_wcb.head[588]_reg/QN   u_wcb.g_merge_word[7].u_cg.u_icg/ENA               -248.59
+   u_coalescer.request_line[21]_reg/QN   u_coalescer.present_onehot[18]_reg/D  -134.98
+   u_core_reset.domain_q_reg/QN   u_addr_gen.u_cg_beat.u_icg_split1/ENA        -123.65
+   max slew violators: 11,477 pins
+
+The write-combine hit lookup and the scatter data port, the two worst paths of gse-groute-19, are no longer among
+the worst. The new worst is of the burst path's making: a bit of the head bundle (its burst mask) reaches the
+merge-word clock gates' enables through the merge-load choice and a chain of 17 buffers across the write-combine
+region, arriving at 1,608 ps against a gate clock that comes before its registers'. That breaks the plan's rule
+that a gate's enable is a register output or a few gates from registers beside it, and the cure is the rule's:
+compute the merge-word loads a cycle ahead and register them beside each gate copy. The core reset's copy into the
+address generator's gates is the same fault of placement. Neither is fixed yet.
+
+.. list-table:: The 52% passes at global route
+   :header-rows: 1
+
+   * - figure
+     - gse-groute-19 (revised RTL, old tree)
+     - gse-clock-tree52 (revised RTL, new tree)
+     - gse-groute-20 (burst path, new tree)
+   * - overflowed tracks
+     - 132
+     - 32
+     - 42
+   * - setup, ps (TNS, ns)
+     - -204.8 (-23.5)
+     - -116.7 (-3.6)
+     - -248.6 (-19.9)
+   * - hold, ps (hold cells)
+     - -48.9 (13,738)
+     - -11.3 (7,746)
+     - -19.7 (6,688)
+   * - area, um2
+     - 33,144
+     - (not read)
+     - 33,930

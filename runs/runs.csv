@@ -123,3 +123,4 @@ gse-final-noeco-1,2026-12-23,e21fcea,final stage on gse-droute-9 without the ECO
 gse-clock-tree52,2026-12-23,d7ee40e,groute of the revised RTL at 52% with the new clock tree (clk52/g2; 24 taps; trunk at the rule's width in the estimates),-116.7,-3600,-11.3,32,,,182094
 gse-place-16,2026-12-23,d7ee40e,place with the burst path at 52% (global placement 2356 s),7.6,0,9.5,,,31500,
 gse-balance-16,2026-12-23,d7ee40e,new clock tree and balance with the burst path (insertion 274.7 ps and skew 32.8 ps at the trunk rule's width; hold before groute repair),5.0,0,-38.8,,,33317,
+gse-groute-20,2026-12-23,d7ee40e,groute with the burst path and the new clock tree at 52% (42 overflowed tracks; worst the head's burst mask into the merge-word gate enables),-248.6,-19869,-19.7,42,,33930,192866

@@ -8,11 +8,11 @@ block is one flat level, `gse`, on ASAP7 for the long-life grade at 800 MHz, wit
 
 ![Floorplan](doc/figures/gse_floorplan_52.png)
 
-*Floorplan of the revised RTL at 52% starting utilization after the balanced clock tree (run gse-balance-15, flow of
-commit 584ed56), drawn by `make floorplan-picture` (flow/floorplan_dump.tcl and flow/floorplan_picture.py): the
-macros, each unit's region as the unit with the most registers in each 6 um square, and the clock from its entry at
-the bottom-left corner through the trunk and the H-tree to the six taps, each buffer joined to its driver by two
-straight pieces. The routed layout of the eighth pass (40% core, run gse-final-8) is
+*Floorplan of the RTL with the burst path at 52% starting utilization after the balanced clock tree (run
+gse-balance-16, flow of commit d7ee40e), drawn by `make floorplan-picture` (flow/floorplan_dump.tcl and
+flow/floorplan_picture.py): the macros, each unit's region as the unit with the most registers in each 6 um square,
+and the clock from its entry at the bottom-left corner through the trunk, the H-tree and the quadrant inverters to
+the 24 taps, each buffer joined to its driver by two straight pieces. The routed layout of the eighth pass (40% core, run gse-final-8) is
 doc/figures/gse_routed_pass8.png.*
 
 ## Targets and results
@@ -42,13 +42,13 @@ in `signoff/pending` or below.
 | die area | at most 54,100 um2 | 69,242 um2 (eighth pass); 53,061 um2 for the frozen netlist at 52%; 56,905 um2 for the revised netlist at 52%; 59,542 um2 with the burst path at 52% | missed | gse-final-8; gse-synth-5, faab10c; gse-synth-6, 1841eda; gse-synth-7, 9404e8a |
 | placed cells (fill and taps aside) | about 50,000 (estimate) | 196,907 routed (eighth pass); 145,012 synthesized with the burst path (135,580 before it) | missed | gse-final-8; gse-synth-7, 9404e8a |
 | setup at SS with aging, placed | 0 | +0.57 ps on the revised RTL at 52% after the balanced tree (gse-balance-15), +5.8 ps placed (the coalescer's selection and merge paths out of the worst 20); +7.1 ps on the frozen netlist at 52% placed by timing, -17.9 ps by wire length | met | gse-balance-15, gse-place-15, 584ed56; gse-place-13; gse-place-12, faab10c |
-| setup at SS with aging, global route | 0 | -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-19, 584ed56 |
+| setup at SS with aging, global route | 0 | -248.6 ps with the burst path and the new tree at 52% (42 overflowed tracks, TNS -19.9 ns), worst the write-combine head's burst mask into the merge-word clock gate enables across the die, then the coalescer's request line into its present flags (-135.0 ps) and the core reset copy into the address generator's gate enables (-123.6 ps); the hit lookup and scatter port paths are gone from the worst. -116.7 ps on the revised RTL with the new tree; -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-20, d7ee40e; gse-clock-tree52; gse-groute-19, 584ed56 |
 | setup at SS with aging, routed | 0 | -325.0 ps at 52% on the revised RTL without the ECO (TNS -53.7 ns; worst the write-combine hit lookup and the scatter data port, both cut in commit 9404e8a); -261.3 ps in the end-of-life report (TNS -125.4 ns, 1,989 endpoints; worst host_wr_valid into the host write clock gates, which the revised RTL removes); sign-off on gse-final-6: -561.7 ps | missed | gse-final-noeco-1, e21fcea; gse-handoff-1 on gse-final-8, 6c0c82f; gse-signoff-7 |
 | hold at SS and FF | 0 ps | +17.8 ps at SS and -7.7 ps at FF (2 endpoints) in the end-of-life reports; sign-off on gse-final-6: -130.3 ps at FF | missed | gse-handoff-1 on gse-final-8; gse-signoff-7 |
 | clock insertion at SS, aged | at most 350 ps (190 to the taps, 130 below them, 30 margin) | new tree at global route, estimated: 272.2 ps with the trunk at its rule's width (162.4 to the tap, 105.7 below it at the tree stage), 424.2 ps if the trunk were at the default width; not yet routed. Eighth pass routed: 484.6 ps | open | gse-clock-tree52, d7ee40e; gse-final-8, 0ae50b6 |
 | clock skew at SS, aged | at most 80 ps | 77.6 ps routed and extracted | met | gse-final-8, 0ae50b6 |
 | SLVT share | at most 25% of cells | 19.22% (37,854 of 196,907) | met | gse-final-8, 0ae50b6 |
-| global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros, 132 on the revised RTL, 32 with the new clock tree | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17; gse-groute-19; gse-clock-tree52, d7ee40e |
+| global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros, 132 on the revised RTL, 32 with the new clock tree, 42 with the burst path and the new tree | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17; gse-groute-19; gse-clock-tree52, d7ee40e; gse-groute-20, d7ee40e |
 | detailed route violations | none | 1,545 markers at 52% after 15 passes, 1,382 of them beside the scatter data pins where hold cells crowd (gse-droute-9, e21fcea; no ECO or reroute); 9 router markers at one write-combine SRAM's pin edge (gse-reroute-1); the ECO now keeps its cells off macro pin edges, not yet routed | missed | gse-final-8, 0ae50b6 |
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops) | met | gse-final-8, 0ae50b6 |
 | four-state reset, control outputs | none unknown | 12 of 12 known (also on the revised RTL's synthesis) | met | gse-final-8, 0ae50b6 |
@@ -96,6 +96,10 @@ Open:
   (gse-final-noeco-1, doc/figures/gse_routed_52.png) has setup -325.0 ps and hold -55.9 ps extracted, with 16,907
   slew violators that the ECO stage repairs. The pass with the burst path and the new clock tree has not been
   routed.
+- The burst-path netlist with the new tree at global route (gse-groute-20): 42 overflowed tracks, hold -19.7 ps
+  (6,688 hold cells), setup -248.6 ps. The burst path's head register drives the merge-word clock gates' enables
+  through logic across the die, which breaks the plan's rule for gate enables, and the core reset copy reaches the
+  address generator's gate enables from afar. Both need their enables registered beside the gates (an RTL change).
 - The new clock tree rests on the trunk rule reaching the routed database: with the trunk at the default width
   the estimate reads 424.2 ps of insertion. Detailed routing, extraction and the clock-layer check of the new tree
   have not run.
