@@ -24,7 +24,7 @@ runs/). Its hand-off views and end-of-life timing reports were made by `make han
 commit 1841eda (gse-synth-6 onwards) have reached global route, and the revised RTL's 52% pass has one routed and
 extracted database without the ECO stage (gse-droute-9 and gse-final-noeco-1, flow of commit e21fcea), which is
 where the table quotes them. The new clock tree (commit d7ee40e) has been run to global route on the revised
-netlist (gse-clock-tree52). Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on
+netlist (gse-clock-tree52) and on the netlist with the burst path (gse-synth-7 to gse-groute-20). Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on
 the RTL with the burst path (run burst-function2, commit 9404e8a). Items marked open are listed
 in `signoff/pending` or below.
 
