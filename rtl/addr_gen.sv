@@ -6,6 +6,7 @@ module addr_gen
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic                        test_mode,
 
   // DESCRIPTOR
@@ -61,6 +62,17 @@ module addr_gen
   output logic                        s_last,
   output logic                        s_error
 );
+
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
 
   // A multiple m of the stride is formed as the sum of two shifted copies, so that no multiplier is needed.
   function automatic logic [33:0] multiple_high(input int m, input logic [33:0] step);
@@ -158,7 +170,7 @@ module addr_gen
   assign ixs_list = exec_desc.stride;
   assign ixs_count = start_count;
 
-  gse_clock_gate u_cg_next (.clk(clk), .rst_n(rst_n), .enable(exec_take), .test_enable(test_mode), .gclk(gclk_next));
+  gse_clock_gate u_cg_next (.clk(clk), .rst_n(gate_rst_n), .enable(exec_take), .test_enable(test_mode), .gclk(gclk_next));
 
   always_ff @(posedge gclk_next) begin
     next_scatter <= exec_desc.kind[2];
@@ -411,10 +423,10 @@ module addr_gen
   end
 
   // ADDRESS STATE
-  gse_clock_gate u_cg_lane (.clk(clk), .rst_n(rst_n), .enable(switch | start_indexed | (fire & ~indexed)), .test_enable(test_mode), .gclk(gclk_lane));
-  gse_clock_gate u_cg_stride (.clk(clk), .rst_n(rst_n), .enable(switch), .test_enable(test_mode), .gclk(gclk_stride));
-  gse_clock_gate u_cg_remaining (.clk(clk), .rst_n(rst_n), .enable(switch | start_indexed | fire), .test_enable(test_mode), .gclk(gclk_remaining));
-  gse_clock_gate u_cg_beat (.clk(clk), .rst_n(rst_n), .enable(take), .test_enable(test_mode), .gclk(gclk_beat));
+  gse_clock_gate u_cg_lane (.clk(clk), .rst_n(gate_rst_n), .enable(switch | start_indexed | (fire & ~indexed)), .test_enable(test_mode), .gclk(gclk_lane));
+  gse_clock_gate u_cg_stride (.clk(clk), .rst_n(gate_rst_n), .enable(switch), .test_enable(test_mode), .gclk(gclk_stride));
+  gse_clock_gate u_cg_remaining (.clk(clk), .rst_n(gate_rst_n), .enable(switch | start_indexed | fire), .test_enable(test_mode), .gclk(gclk_remaining));
+  gse_clock_gate u_cg_beat (.clk(clk), .rst_n(gate_rst_n), .enable(take), .test_enable(test_mode), .gclk(gclk_beat));
 
   always_ff @(posedge gclk_lane) begin
     lane_addr <= lane_next;
@@ -505,13 +517,13 @@ module addr_gen
     end
   end
 
-  gse_clock_gate u_cg_out (.clk(clk), .rst_n(rst_n), .enable(fire), .test_enable(test_mode), .gclk(gclk_out));
-  gse_clock_gate u_cg_position (.clk(clk), .rst_n(rst_n), .enable(gather_fire), .test_enable(test_mode), .gclk(gclk_position));
-  gse_clock_gate u_cg_data (.clk(clk), .rst_n(rst_n), .enable(scatter_fire), .test_enable(test_mode), .gclk(gclk_data));
+  gse_clock_gate u_cg_out (.clk(clk), .rst_n(gate_rst_n), .enable(fire), .test_enable(test_mode), .gclk(gclk_out));
+  gse_clock_gate u_cg_position (.clk(clk), .rst_n(gate_rst_n), .enable(gather_fire), .test_enable(test_mode), .gclk(gclk_position));
+  gse_clock_gate u_cg_data (.clk(clk), .rst_n(gate_rst_n), .enable(scatter_fire), .test_enable(test_mode), .gclk(gclk_data));
   gse_clock_gate u_cg_burst_data (
-    .clk(clk), .rst_n(rst_n), .enable(scatter_fire & burst), .test_enable(test_mode), .gclk(gclk_burst_data)
+    .clk(clk), .rst_n(gate_rst_n), .enable(scatter_fire & burst), .test_enable(test_mode), .gclk(gclk_burst_data)
   );
-  gse_clock_gate u_cg_hold (.clk(clk), .rst_n(rst_n), .enable(out_free), .test_enable(test_mode), .gclk(gclk_hold));
+  gse_clock_gate u_cg_hold (.clk(clk), .rst_n(gate_rst_n), .enable(out_free), .test_enable(test_mode), .gclk(gclk_hold));
 
   always_ff @(posedge gclk_out) begin
     out_lane_valid <= lane_kept;

@@ -4,6 +4,7 @@ module apb_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic        apb_core_rst_n,    // APB reset synchronized into clk
   input  logic        test_mode,
 
@@ -29,6 +30,17 @@ module apb_regs #(
   input  logic        cpl_taken,
   output logic        halt
 );
+
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
 
   // REGISTER MAP
   localparam logic [9:0] WORD_ID = 10'h000;
@@ -207,7 +219,7 @@ module apb_regs #(
   // COMPLETED wraps instead of saturating.
   assign completed_clear = write_access && held_word == WORD_COMPLETED;
 
-  gse_clock_gate u_cg_completed (.clk(clk), .rst_n(rst_n), .enable(completed_clear | completed_event), .test_enable(test_mode), .gclk(gclk_completed));
+  gse_clock_gate u_cg_completed (.clk(clk), .rst_n(gate_rst_n), .enable(completed_clear | completed_event), .test_enable(test_mode), .gclk(gclk_completed));
 
   always_ff @(posedge gclk_completed) begin
     if (!rst_n) begin

@@ -2,6 +2,7 @@
 module assembly (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic                 test_mode,
 
   // WORDS FROM THE READ PATH
@@ -27,6 +28,17 @@ module assembly (
   output logic                 ln_last,
   output logic                 ln_error
 );
+
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
 
   // Line information never waits. addr_gen keeps at most 64 lines open, so the slot it fills is always free.
   assign li_ready = 1'b1;
@@ -210,7 +222,7 @@ module assembly (
 
   gse_clock_gate u_cg_line (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (start),
     .test_enable (test_mode),
     .gclk        (gclk_line)
@@ -238,7 +250,7 @@ module assembly (
 
   gse_clock_gate u_cg_lower (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (read_phase),
     .test_enable (test_mode),
     .gclk        (gclk_lower)

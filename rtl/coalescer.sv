@@ -6,6 +6,7 @@ module coalescer
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic                          port_rst_n,
   input  logic                          test_mode,
 
@@ -53,6 +54,17 @@ module coalescer
   output logic                          busy
 );
 
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
+
 
   localparam int ENTRIES = 32;
   localparam int RANKS = 4;
@@ -89,6 +101,7 @@ module coalescer
   coalescer_input #(.LANES(LANES)) u_input (
     .clk             (clk),
     .rst_n           (rst_n),
+    .gate_rst_n      (gate_rst_n),
     .test_mode       (test_mode),
     .g_valid         (g_valid),
     .g_ready         (g_ready),
@@ -145,10 +158,13 @@ module coalescer
   logic [2:0]                present_aux;
   logic [3:0]                rank_avail;
   burst_t                    request_line;
+  burst_t                    request_copy;     // core-side copy of request_line for the compares
   logic [7:0]                request_bank;
+  logic [15:0]               request_row;
 
   assign granted = mc_req_valid & mc_req_grant;
-  assign request_bank = {mc_req_rank, mc_req_subch, mc_req_bank};
+  assign request_bank = {request_copy.rank, request_copy.subch, request_copy.bank};
+  assign request_row = request_copy.row;
 
   function automatic logic [4:0] encode(input logic [ENTRIES-1:0] onehot);
     logic [4:0] index;
@@ -242,7 +258,7 @@ module coalescer
   // A row hit as it stands after this cycle's grant.
   function automatic logic grant_row_hit(input logic [7:0] bank_id, input logic [15:0] row, input logic hit);
     if (bank_id == request_bank) begin
-      return row == mc_req_row;
+      return row == request_row;
     end else begin
       return hit & ~(evict & (bank_id == evict_bank));
     end
@@ -267,11 +283,12 @@ module coalescer
   coalescer_recent #(.LANES(LANES)) u_recent (
     .clk         (clk),
     .rst_n       (rst_n),
+    .gate_rst_n  (gate_rst_n),
     .test_mode   (test_mode),
     .presented   (mc_req_valid),
     .update      (granted),
     .update_bank (request_bank),
-    .update_row  (mc_req_row),
+    .update_row  (request_row),
     .evict       (evict),
     .evict_bank  (evict_bank),
     .lookup_bank (lane_bank_id),
@@ -491,7 +508,7 @@ module coalescer
 
   assign stage_load = advance ? head_valid : w_valid;
 
-  gse_clock_gate u_cg_stage (.clk(clk), .rst_n(rst_n), .enable(stage_load), .test_enable(test_mode), .gclk(gclk_stage));
+  gse_clock_gate u_cg_stage (.clk(clk), .rst_n(gate_rst_n), .enable(stage_load), .test_enable(test_mode), .gclk(gclk_stage));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -616,7 +633,7 @@ module coalescer
     end
   end
 
-  gse_clock_gate u_cg_write (.clk(clk), .rst_n(rst_n), .enable(go), .test_enable(test_mode), .gclk(gclk_write));
+  gse_clock_gate u_cg_write (.clk(clk), .rst_n(gate_rst_n), .enable(go), .test_enable(test_mode), .gclk(gclk_write));
 
   always_ff @(posedge gclk_write) begin
     write_entry <= port_entry;
@@ -662,6 +679,7 @@ module coalescer
     coalescer_entry #(.LANES(LANES)) u_entry (
       .clk                   (clk),
       .rst_n                 (rst_n),
+      .gate_rst_n            (gate_rst_n),
       .test_mode             (test_mode),
       .index                 (5'(e)),
       .lookup_valid          (head_lane_valid),
@@ -697,7 +715,7 @@ module coalescer
       .retire                (entry_retire[e]),
       .presented             (present_onehot[e]),
       .grant_bank            (request_bank),
-      .grant_row             (mc_req_row),
+      .grant_row             (request_row),
       .evict                 (evict),
       .evict_bank            (evict_bank),
       .valid                 (entry_valid[e]),
@@ -879,7 +897,7 @@ module coalescer
         logic opened;
         is_present = present_entry & (cand_index[r][k] == present_index);
         opened = mc_req_valid & ({2'(r), cand_field[r][k][0], cand_field[r][k][5:1]} == request_bank) &
-                 (cand_field[r][k][28:13] != mc_req_row);
+                 (cand_field[r][k][28:13] != request_row);
         cand_ok_taken[r][k] = cand_valid[r][k] & ~is_present & ~opened;
         for (int e = 0; e < ENTRIES; e++) begin
           cand_onehot[r][k][e] = cand_index[r][k] == 5'(e);
@@ -982,6 +1000,20 @@ module coalescer
       mc_req_write <= aux_first_kept[0];
     end
   end
+
+  // The request registers drive the controller ports from the die edge. The bank and row compares in the table,
+  // the entries and the recent-bank list read this copy instead, which sits with them. It loads whenever the next
+  // request is valid, so it equals request_line whenever mc_req_valid is high, and every compare that reads it is
+  // qualified by mc_req_valid or by the grant. Its own load condition keeps synthesis from merging it with
+  // request_line.
+  always_ff @(posedge clk) begin
+    if (granted ? next_aux_taken | table_taken : next_aux_kept | table_kept) begin
+      request_copy <= granted ? (next_aux_taken ? aux_line_taken : table_line_taken)
+                              : (next_aux_kept ? aux_line_kept : table_line_kept);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !mc_req_valid || (request_copy == request_line));
 
   assign mc_req_rank = request_line.rank;
   assign mc_req_subch = request_line.subch;

@@ -6,6 +6,7 @@ module coalescer_entry
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          gate_rst_n,   // the unit's gate reset
   input  logic                          test_mode,
   input  logic [4:0]                    index,          // position of this entry in the table
 
@@ -115,7 +116,7 @@ module coalescer_entry
   // BURST ADDRESS
   // Every free entry offered to the bundle loads its group's burst, whether or not the group ends up needing it,
   // which keeps the placement decision off the clock gate enable.
-  gse_clock_gate u_cg_burst (.clk(clk), .rst_n(rst_n), .enable(reserve), .test_enable(test_mode), .gclk(gclk_burst));
+  gse_clock_gate u_cg_burst (.clk(clk), .rst_n(gate_rst_n), .enable(reserve), .test_enable(test_mode), .gclk(gclk_burst));
 
   always_ff @(posedge gclk_burst) begin
     burst <= reserve_burst;

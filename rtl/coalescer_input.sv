@@ -6,6 +6,7 @@ module coalescer_input
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          gate_rst_n,   // the unit's gate reset
   input  logic                          test_mode,
 
   // ELEMENTS
@@ -128,8 +129,8 @@ module coalescer_input
     end
   end
 
-  gse_clock_gate u_cg_head (.clk(clk), .rst_n(rst_n), .enable(head_load), .test_enable(test_mode), .gclk(gclk_head));
-  gse_clock_gate u_cg_spare (.clk(clk), .rst_n(rst_n), .enable(spare_load), .test_enable(test_mode), .gclk(gclk_spare));
+  gse_clock_gate u_cg_head (.clk(clk), .rst_n(gate_rst_n), .enable(head_load), .test_enable(test_mode), .gclk(gclk_head));
+  gse_clock_gate u_cg_spare (.clk(clk), .rst_n(gate_rst_n), .enable(spare_load), .test_enable(test_mode), .gclk(gclk_spare));
 
   always_ff @(posedge gclk_head) begin
     head <= spare_valid ? spare : incoming;

@@ -4,6 +4,7 @@ module coalescer_recent #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   gate_rst_n,   // the unit's gate reset
   input  logic                   test_mode,
 
   // PRESENTED AND GRANTED REQUEST
@@ -90,7 +91,7 @@ module coalescer_recent #(
   // The list's one clock gate opens for a presented request, a register.
   logic gclk_list;
 
-  gse_clock_gate u_cg_list (.clk(clk), .rst_n(rst_n), .enable(presented), .test_enable(test_mode), .gclk(gclk_list));
+  gse_clock_gate u_cg_list (.clk(clk), .rst_n(gate_rst_n), .enable(presented), .test_enable(test_mode), .gclk(gclk_list));
 
   always_ff @(posedge gclk_list) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module desc_queue
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic         test_mode,
 
   // DESCRIPTORS IN
@@ -32,6 +33,17 @@ module desc_queue
   output logic         busy,
   output logic [3:0]   queued
 );
+
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
 
   // Only the fields that a unit uses are stored: base bits 2:0 and list bits 1:0 are ignored.
   typedef struct packed {
@@ -95,7 +107,7 @@ module desc_queue
     end
   end
 
-  gse_clock_gate u_cg_head (.clk(clk), .rst_n(rst_n), .enable(head_load), .test_enable(test_mode), .gclk(gclk_head));
+  gse_clock_gate u_cg_head (.clk(clk), .rst_n(gate_rst_n), .enable(head_load), .test_enable(test_mode), .gclk(gclk_head));
 
   always_ff @(posedge gclk_head) begin
     head <= (spare_count != 3'd0) ? spare[spare_read] : incoming;
@@ -107,7 +119,7 @@ module desc_queue
 
     assign spare_enable[e] = spare_load & (spare_write == 3'(e));
 
-    gse_clock_gate u_cg_spare (.clk(clk), .rst_n(rst_n), .enable(spare_enable[e]), .test_enable(test_mode), .gclk(gclk_spare[e]));
+    gse_clock_gate u_cg_spare (.clk(clk), .rst_n(gate_rst_n), .enable(spare_enable[e]), .test_enable(test_mode), .gclk(gclk_spare[e]));
 
     always_ff @(posedge gclk_spare[e]) begin
       stored <= incoming;

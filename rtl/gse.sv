@@ -68,6 +68,7 @@ module gse
 
   // RESETS
   logic rst_n;
+  logic rst_next_n;
   logic port_rst_n;
   logic apb_side_rst_n;
   logic apb_side_port_rst_n;
@@ -78,6 +79,7 @@ module gse
     .rst_in_n   (core_rst_n),
     .test_mode  (scan_mode),
     .rst_n      (rst_n),
+    .rst_next_n (rst_next_n),
     .port_rst_n (port_rst_n)
   );
 
@@ -86,6 +88,7 @@ module gse
     .rst_in_n   (apb_rst_n),
     .test_mode  (scan_mode),
     .rst_n      (apb_side_rst_n),
+    .rst_next_n (),
     .port_rst_n (apb_side_port_rst_n)
   );
 
@@ -95,6 +98,7 @@ module gse
     .rst_in_n   (apb_rst_n),
     .test_mode  (scan_mode),
     .rst_n      (apb_core_rst_n),
+    .rst_next_n (),
     .port_rst_n ()
   );
 
@@ -220,6 +224,7 @@ module gse
   host_if u_host_if (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .rst_next_n      (rst_next_n),
     .port_rst_n      (port_rst_n),
     .test_mode       (scan_mode),
     .host_desc_valid (host_desc_valid),
@@ -258,6 +263,7 @@ module gse
   desc_queue u_desc_queue (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .rst_next_n    (rst_next_n),
     .test_mode     (scan_mode),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
@@ -280,6 +286,7 @@ module gse
   addr_gen #(.LANES(LANES)) u_addr_gen (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .rst_next_n    (rst_next_n),
     .test_mode     (scan_mode),
     .exec_valid    (exec_valid),
     .exec_ready    (exec_ready),
@@ -327,6 +334,7 @@ module gse
   index_fetch #(.LANES(LANES)) u_index_fetch (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .rst_next_n    (rst_next_n),
     .test_mode     (scan_mode),
     .ixs_valid     (ixs_valid),
     .ixs_ready     (ixs_ready),
@@ -350,6 +358,7 @@ module gse
   coalescer #(.LANES(LANES)) u_coalescer (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .rst_next_n    (rst_next_n),
     .port_rst_n    (port_rst_n),
     .test_mode     (scan_mode),
     .g_valid       (g_valid),
@@ -391,6 +400,7 @@ module gse
   read_path u_read_path (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .rst_next_n        (rst_next_n),
     .port_rst_n        (port_rst_n),
     .test_mode         (scan_mode),
     .mc_rd_valid       (mc_rd_valid),
@@ -427,6 +437,7 @@ module gse
   assembly u_assembly (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .rst_next_n   (rst_next_n),
     .test_mode    (scan_mode),
     .bank_wen     (bank_wen),
     .bank_waddr   (bank_waddr),
@@ -450,6 +461,7 @@ module gse
   wcb #(.LANES(LANES)) u_wcb (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .rst_next_n     (rst_next_n),
     .test_mode      (scan_mode),
     .s_valid        (s_valid),
     .s_ready        (s_ready),
@@ -486,6 +498,7 @@ module gse
   write_path u_write_path (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .rst_next_n     (rst_next_n),
     .port_rst_n     (port_rst_n),
     .test_mode      (scan_mode),
     .wl_valid       (wl_valid),
@@ -515,6 +528,7 @@ module gse
   apb_regs #(.LANES(LANES)) u_apb_regs (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .rst_next_n        (rst_next_n),
     .apb_core_rst_n    (apb_core_rst_n),
     .test_mode         (scan_mode),
     .apb_clk           (apb_clk),

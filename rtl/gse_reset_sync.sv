@@ -6,6 +6,7 @@ module gse_reset_sync #(
   input  logic rst_in_n,
   input  logic test_mode,
   output logic rst_n,
+  output logic rst_next_n,   // the value that rst_n takes in the next cycle
   output logic port_rst_n
 );
 
@@ -29,5 +30,10 @@ module gse_reset_sync #(
   assign port_rst_n = (chain[STAGES-1] & domain_q) | test_mode;
 
   assign rst_n = domain_q | test_mode;
+
+  // NEXT DOMAIN RESET
+  // The last stage is the domain reset one cycle early. Units register it beside their clock gates, so that each
+  // gate's reset term comes from a flop of its own unit (plan, clock-gate enables).
+  assign rst_next_n = chain[STAGES-1] | test_mode;
 
 endmodule

@@ -2,6 +2,7 @@
 module host_if (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic         port_rst_n,
   input  logic         test_mode,
 
@@ -44,6 +45,17 @@ module host_if (
   input  logic         ln_last,
   input  logic         ln_error
 );
+
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
 
   // DESCRIPTOR SKID BUFFER
   // Two entries behind a write and a read pointer. The entry at the write pointer is empty whenever
@@ -99,8 +111,8 @@ module host_if (
     end
   end
 
-  gse_clock_gate u_cg_desc0 (.clk(clk), .rst_n(rst_n), .enable(desc_open[0]), .test_enable(test_mode), .gclk(gclk_desc0));
-  gse_clock_gate u_cg_desc1 (.clk(clk), .rst_n(rst_n), .enable(desc_open[1]), .test_enable(test_mode), .gclk(gclk_desc1));
+  gse_clock_gate u_cg_desc0 (.clk(clk), .rst_n(gate_rst_n), .enable(desc_open[0]), .test_enable(test_mode), .gclk(gclk_desc0));
+  gse_clock_gate u_cg_desc1 (.clk(clk), .rst_n(gate_rst_n), .enable(desc_open[1]), .test_enable(test_mode), .gclk(gclk_desc1));
 
   always_ff @(posedge gclk_desc0) begin
     desc_entry0 <= host_desc_data;
@@ -135,7 +147,7 @@ module host_if (
 
   for (genvar w = 0; w < 8; w++) begin : g_wr_port
     gse_clock_gate u_cg (
-      .clk(clk), .rst_n(rst_n), .enable(wr_port_open[w]), .test_enable(test_mode), .gclk(gclk_wr_port[w])
+      .clk(clk), .rst_n(gate_rst_n), .enable(wr_port_open[w]), .test_enable(test_mode), .gclk(gclk_wr_port[w])
     );
 
     always_ff @(posedge gclk_wr_port[w]) begin
@@ -208,8 +220,8 @@ module host_if (
     end
   end
 
-  gse_clock_gate u_cg_wr0 (.clk(clk), .rst_n(rst_n), .enable(wr_open[0]), .test_enable(test_mode), .gclk(gclk_wr0));
-  gse_clock_gate u_cg_wr1 (.clk(clk), .rst_n(rst_n), .enable(wr_open[1]), .test_enable(test_mode), .gclk(gclk_wr1));
+  gse_clock_gate u_cg_wr0 (.clk(clk), .rst_n(gate_rst_n), .enable(wr_open[0]), .test_enable(test_mode), .gclk(gclk_wr0));
+  gse_clock_gate u_cg_wr1 (.clk(clk), .rst_n(gate_rst_n), .enable(wr_open[1]), .test_enable(test_mode), .gclk(gclk_wr1));
 
   always_ff @(posedge gclk_wr0) begin
     wr_entry0 <= wr_port_data;
@@ -286,7 +298,7 @@ module host_if (
   // A line pushed while the output holds a beat is kept, even when that beat leaves in the same cycle. The spare
   // then stays empty, and the enable needs no port.
   gse_clock_gate u_cg_rd_spare (
-    .clk(clk), .rst_n(rst_n), .enable(rd_push & host_rd_valid), .test_enable(test_mode), .gclk(gclk_rd_spare)
+    .clk(clk), .rst_n(gate_rst_n), .enable(rd_push & host_rd_valid), .test_enable(test_mode), .gclk(gclk_rd_spare)
   );
 
   always_ff @(posedge gclk_rd_spare) begin
@@ -360,7 +372,7 @@ module host_if (
   end
 
   gse_clock_gate u_cg_cpl_spare (
-    .clk(clk), .rst_n(rst_n), .enable(cpl_push & host_cpl_valid), .test_enable(test_mode), .gclk(gclk_cpl_spare)
+    .clk(clk), .rst_n(gate_rst_n), .enable(cpl_push & host_cpl_valid), .test_enable(test_mode), .gclk(gclk_cpl_spare)
   );
 
   always_ff @(posedge gclk_cpl_spare) begin

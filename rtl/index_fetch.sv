@@ -6,6 +6,7 @@ module index_fetch
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic                   test_mode,
 
   // LIST START
@@ -33,6 +34,17 @@ module index_fetch
   input  logic [511:0]           ird_data,
   input  logic [7:0]             ird_err
 );
+
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
 
   // LIST STATE
   // Ring position p holds index p mod 8 of row p / 8, and burst r of the list goes to slot r mod 32, so the
@@ -101,7 +113,7 @@ module index_fetch
     end
   end
 
-  gse_clock_gate u_cg_emit (.clk(clk), .rst_n(rst_n), .enable(start | emit), .test_enable(test_mode), .gclk(gclk_emit));
+  gse_clock_gate u_cg_emit (.clk(clk), .rst_n(gate_rst_n), .enable(start | emit), .test_enable(test_mode), .gclk(gclk_emit));
 
   always_ff @(posedge gclk_emit) begin
     emit_left <= start ? ixs_count : emit_left - 17'(LANES);
@@ -126,7 +138,7 @@ module index_fetch
     end
   end
 
-  gse_clock_gate u_cg_request (.clk(clk), .rst_n(rst_n), .enable(start | request), .test_enable(test_mode), .gclk(gclk_request));
+  gse_clock_gate u_cg_request (.clk(clk), .rst_n(gate_rst_n), .enable(start | request), .test_enable(test_mode), .gclk(gclk_request));
 
   always_ff @(posedge gclk_request) begin
     if (start) begin
@@ -161,7 +173,7 @@ module index_fetch
     end
   end
 
-  gse_clock_gate u_cg_capture (.clk(clk), .rst_n(rst_n), .enable(ird_valid), .test_enable(test_mode), .gclk(gclk_capture));
+  gse_clock_gate u_cg_capture (.clk(clk), .rst_n(gate_rst_n), .enable(ird_valid), .test_enable(test_mode), .gclk(gclk_capture));
 
   always_ff @(posedge gclk_capture) begin
     capture_data <= ird_data;
@@ -248,7 +260,7 @@ module index_fetch
     end
   end
 
-  gse_clock_gate u_cg_row (.clk(clk), .rst_n(rst_n), .enable(shift & row_b_valid), .test_enable(test_mode), .gclk(gclk_row));
+  gse_clock_gate u_cg_row (.clk(clk), .rst_n(gate_rst_n), .enable(shift & row_b_valid), .test_enable(test_mode), .gclk(gclk_row));
 
   always_ff @(posedge gclk_row) begin
     row_a <= ring_rdata;
@@ -296,8 +308,8 @@ module index_fetch
     end
   end
 
-  gse_clock_gate u_cg_out (.clk(clk), .rst_n(rst_n), .enable(out_open & (spare_valid | emit)), .test_enable(test_mode), .gclk(gclk_out));
-  gse_clock_gate u_cg_spare (.clk(clk), .rst_n(rst_n), .enable(emit & ~out_open), .test_enable(test_mode), .gclk(gclk_spare));
+  gse_clock_gate u_cg_out (.clk(clk), .rst_n(gate_rst_n), .enable(out_open & (spare_valid | emit)), .test_enable(test_mode), .gclk(gclk_out));
+  gse_clock_gate u_cg_spare (.clk(clk), .rst_n(gate_rst_n), .enable(emit & ~out_open), .test_enable(test_mode), .gclk(gclk_spare));
 
   always_ff @(posedge gclk_out) begin
     if (spare_valid) begin

@@ -4,6 +4,7 @@ module read_path
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic                 port_rst_n,
   input  logic                 test_mode,
 
@@ -47,6 +48,17 @@ module read_path
   output logic [7:0]           arrive_error
 );
 
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
+
   // Gather bursts whose bank writes are not planned yet count as two write cycles. Ready falls when the write
   // cycles queued ahead of the next beat would exceed five. This keeps the wait of any burst at the bank writes
   // within the two cycles that the read-to-line bound leaves, and still takes a one-word burst in every cycle.
@@ -67,7 +79,7 @@ module read_path
 
   gse_clock_gate u_cg_port (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (mc_rd_ready),
     .test_enable (test_mode),
     .gclk        (gclk_port)
@@ -106,7 +118,7 @@ module read_path
 
   gse_clock_gate u_cg_skid0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (port_valid & ~skid_write_pointer),
     .test_enable (test_mode),
     .gclk        (gclk_skid0)
@@ -114,7 +126,7 @@ module read_path
 
   gse_clock_gate u_cg_skid1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (port_valid & skid_write_pointer),
     .test_enable (test_mode),
     .gclk        (gclk_skid1)
@@ -303,7 +315,7 @@ module read_path
   // tag lookup stays out of the gate enable.
   gse_clock_gate u_cg_decoded (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (source_valid & ~decoded_stay),
     .test_enable (test_mode),
     .gclk        (gclk_decoded)
@@ -358,7 +370,7 @@ module read_path
 
   gse_clock_gate u_cg_far (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (decoded_index | decoded_merge),
     .test_enable (test_mode),
     .gclk        (gclk_far)
@@ -444,7 +456,7 @@ module read_path
 
   gse_clock_gate u_cg_write (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (gate_rst_n),
     .enable      (write_load),
     .test_enable (test_mode),
     .gclk        (gclk_write)

@@ -4,6 +4,7 @@ module wcb #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic                   test_mode,
 
   // SCATTER ELEMENTS
@@ -43,6 +44,17 @@ module wcb #(
   output logic [30:0]            victim_line,
   input  logic                   victim_pending
 );
+
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
 
   localparam int LINES = 64;
   localparam int CREDITS = 4;          // staging lines of the write path
@@ -127,7 +139,7 @@ module wcb #(
     end
   end
 
-  gse_clock_gate u_cg_head (.clk(clk), .rst_n(rst_n), .enable(head_load), .test_enable(test_mode), .gclk(gclk_head));
+  gse_clock_gate u_cg_head (.clk(clk), .rst_n(gate_rst_n), .enable(head_load), .test_enable(test_mode), .gclk(gclk_head));
 
   always_ff @(posedge gclk_head) begin
     head <= skid_valid ? skid : incoming;
@@ -141,7 +153,7 @@ module wcb #(
   // The skid is empty whenever s_ready is high, so it takes every bundle offered then, and skid_valid alone
   // records whether it holds one.
   gse_clock_gate u_cg_skid (
-    .clk(clk), .rst_n(rst_n), .enable(s_valid & ~skid_valid), .test_enable(test_mode), .gclk(gclk_skid)
+    .clk(clk), .rst_n(gate_rst_n), .enable(s_valid & ~skid_valid), .test_enable(test_mode), .gclk(gclk_skid)
   );
 
   always_ff @(posedge gclk_skid) begin
@@ -280,7 +292,7 @@ module wcb #(
   end
 
   gse_clock_gate u_cg_merge_line (
-    .clk(clk), .rst_n(rst_n), .enable(merge_line_load), .test_enable(test_mode), .gclk(gclk_merge_line)
+    .clk(clk), .rst_n(gate_rst_n), .enable(merge_line_load), .test_enable(test_mode), .gclk(gclk_merge_line)
   );
 
   always_ff @(posedge gclk_merge_line) begin
@@ -318,15 +330,37 @@ module wcb #(
     end
   end
 
+  // MERGE WORD GATES
+  // A merge word loads only while the head holds a bundle, so each word's gate opens on its own copy of
+  // head_valid, registered beside the gate, and the word's exact load choice selects a hold multiplexer on its data.
+  // The load choice starts at the head bundle's mask and lanes and crosses the merge logic, which is too late for a
+  // gate's enable, whose clock comes before its registers' (plan, clock-gate enables). Each copy follows
+  // head_valid's next state through its own value, which keeps synthesis from merging the copies.
+  logic [7:0] merge_gate_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_gate_open <= '0;
+    end else begin
+      for (int w = 0; w < 8; w++) begin
+        merge_gate_open[w] <= skid_valid | (merge_gate_open[w] & !head_pop) | accept;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) merge_gate_open == {8{head_valid}});
+
   for (genvar w = 0; w < 8; w++) begin : g_merge_word
     gse_clock_gate u_cg (
-      .clk(clk), .rst_n(rst_n), .enable(merge_word_load[w]), .test_enable(test_mode), .gclk(gclk_merge_word[w])
+      .clk(clk), .rst_n(gate_rst_n), .enable(merge_gate_open[w]), .test_enable(test_mode), .gclk(gclk_merge_word[w])
     );
 
     logic [63:0] word;
 
     always_ff @(posedge gclk_merge_word[w]) begin
-      word <= restart ? new_data[w] : retire_data_next[w];
+      if (merge_word_load[w]) begin
+        word <= restart ? new_data[w] : retire_data_next[w];
+      end
     end
 
     assign merge_data[w] = word;
@@ -350,7 +384,7 @@ module wcb #(
   end
 
   gse_clock_gate u_cg_rmw_in (
-    .clk(clk), .rst_n(rst_n), .enable(rmw_valid), .test_enable(test_mode), .gclk(gclk_rmw_in)
+    .clk(clk), .rst_n(gate_rst_n), .enable(rmw_valid), .test_enable(test_mode), .gclk(gclk_rmw_in)
   );
 
   always_ff @(posedge gclk_rmw_in) begin
@@ -426,7 +460,7 @@ module wcb #(
   end
 
   gse_clock_gate u_cg_retire_line (
-    .clk(clk), .rst_n(rst_n), .enable(retire), .test_enable(test_mode), .gclk(gclk_retire_line)
+    .clk(clk), .rst_n(gate_rst_n), .enable(retire), .test_enable(test_mode), .gclk(gclk_retire_line)
   );
 
   // Only the compare result is registered as the line retires, one bit per entry beside its comparator. The hit
@@ -459,7 +493,7 @@ module wcb #(
 
   for (genvar w = 0; w < 8; w++) begin : g_retire_word
     gse_clock_gate u_cg (
-      .clk(clk), .rst_n(rst_n), .enable(retire_word_load[w]), .test_enable(test_mode), .gclk(gclk_retire_word[w])
+      .clk(clk), .rst_n(gate_rst_n), .enable(retire_word_load[w]), .test_enable(test_mode), .gclk(gclk_retire_word[w])
     );
 
     logic [63:0] word;
@@ -577,7 +611,7 @@ module wcb #(
   end
 
   gse_clock_gate u_cg_ev_line (
-    .clk(clk), .rst_n(rst_n), .enable(evict_start), .test_enable(test_mode), .gclk(gclk_ev_line)
+    .clk(clk), .rst_n(gate_rst_n), .enable(evict_start), .test_enable(test_mode), .gclk(gclk_ev_line)
   );
 
   always_ff @(posedge gclk_ev_line) begin
@@ -605,7 +639,7 @@ module wcb #(
     end
   end
 
-  gse_clock_gate u_cg_rmw (.clk(clk), .rst_n(rst_n), .enable(rmw_in_valid), .test_enable(test_mode), .gclk(gclk_rmw));
+  gse_clock_gate u_cg_rmw (.clk(clk), .rst_n(gate_rst_n), .enable(rmw_in_valid), .test_enable(test_mode), .gclk(gclk_rmw));
 
   always_ff @(posedge gclk_rmw) begin
     rmw_pipe_slot <= rmw_in_line;
@@ -680,7 +714,7 @@ module wcb #(
   // the registered pick and not the allocation decision. The line of an entry that is not valid is never used.
   for (genvar e = 0; e < LINES; e++) begin : g_entry_line
     gse_clock_gate u_cg (
-      .clk(clk), .rst_n(rst_n), .enable(free_onehot[e]), .test_enable(test_mode), .gclk(gclk_entry_line[e])
+      .clk(clk), .rst_n(gate_rst_n), .enable(free_onehot[e]), .test_enable(test_mode), .gclk(gclk_entry_line[e])
     );
 
     logic [30:0] line;

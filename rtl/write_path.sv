@@ -2,6 +2,7 @@
 module write_path (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_next_n,   // the domain reset one cycle ahead, for the gate reset
   input  logic           port_rst_n,
   input  logic           test_mode,
 
@@ -36,6 +37,17 @@ module write_path (
   output logic           scatter_error
 );
 
+  // GATE RESET
+  // The clock gates open during reset through this unit's own copy of the domain reset. It registers the value
+  // that the domain reset takes in the next cycle, so it equals rst_n in every cycle once the synchronizer has
+  // filled, and the die-wide reset net ends on this flop's D pin instead of on the gates' enables (plan,
+  // clock-gate enables). test_mode is static in function; in test the gates are open through test_enable.
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_next_n;
+  end
+
   localparam int DEPTH = 4;
 
   // STAGING
@@ -62,7 +74,7 @@ module write_path (
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_stage
     gse_clock_gate u_cg (
-      .clk(clk), .rst_n(rst_n), .enable(stage_open[i]), .test_enable(test_mode), .gclk(gclk_stage[i])
+      .clk(clk), .rst_n(gate_rst_n), .enable(stage_open[i]), .test_enable(test_mode), .gclk(gclk_stage[i])
     );
 
     logic         end_flag;
@@ -142,7 +154,7 @@ module write_path (
   end
 
   gse_clock_gate u_cg_request (
-    .clk(clk), .rst_n(rst_n), .enable(request_load), .test_enable(test_mode), .gclk(gclk_request)
+    .clk(clk), .rst_n(gate_rst_n), .enable(request_load), .test_enable(test_mode), .gclk(gclk_request)
   );
 
   logic [30:0] request_line;
@@ -278,7 +290,7 @@ module write_path (
     end
   end
 
-  gse_clock_gate u_cg_spare (.clk(clk), .rst_n(rst_n), .enable(push), .test_enable(test_mode), .gclk(gclk_spare));
+  gse_clock_gate u_cg_spare (.clk(clk), .rst_n(gate_rst_n), .enable(push), .test_enable(test_mode), .gclk(gclk_spare));
 
   always_ff @(posedge gclk_spare) begin
     spare_data <= encoded;

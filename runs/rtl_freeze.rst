@@ -339,3 +339,43 @@ pointer is empty when a beat leaves the port register was seen to fail on a brok
 the port register's gate enables equal ``host_wr_ready`` has not been seen to fail. The new bench cases were written
 from the specification text of this change by the RTL's author, not by another, which is a weakness of these
 tests.
+
+Change after the burst path: gate enables and the presented request's copy
+---------------------------------------------------------------------------
+
+The reasons are the three worst setup paths of the burst-path netlist at global route on the 52% core
+(gse-groute-20, SS with the grade, 1250 ps period, flow of commit d7ee40e), each a break of the plan's rule that a
+clock gate's enable is a register output or a few gates from registers beside it, or of its rule on long routes:
+
+- u_wcb.head[588] into the merge-word gates' enables (-248.6 ps): the head bundle's burst mask reached
+  ``merge_word_load`` through the lane and merge choices and a chain of 17 buffers, against a gate clock that comes
+  before its registers'. Each merge word's gate now opens on its own copy of ``head_valid`` (eight flops, each
+  following head_valid's next state through its own value, which keeps synthesis from merging them), and the word's
+  exact load choice selects a hold multiplexer on its 64 data bits. A merge word loads only while the head holds a
+  bundle, so the gate still closes whenever the write-combine input is idle. An assertion states that each copy
+  equals ``head_valid``.
+- u_core_reset.domain_q into u_addr_gen's gate enables (-123.6 ps): every gate's enable includes its domain reset,
+  and that net spans the die. The reset synchronizer now gives ``rst_next_n``, its last stage, which the domain
+  reset takes one cycle later, and each core-clock unit with gates registers it into its own ``gate_rst_n`` for its
+  gates, so the reset term of a gate's enable comes from a flop of its own unit. The copy equals ``rst_n`` in every
+  cycle once the synchronizer has filled; units are kept apart at synthesis, so the ten copies stay.
+- u_coalescer.request_line into present_onehot (-135.0 ps): the request registers drive the controller ports from
+  the die edge, and the table's bank and row compares read them. The compares (the table's "opened" test, the
+  row-hit update, the entries' and the recent-bank list's grant inputs) now read ``request_copy``, a copy loaded
+  whenever the next request is valid. It therefore equals ``request_line`` whenever ``mc_req_valid`` is high, and
+  every compare that reads it is qualified by ``mc_req_valid`` or the grant; an assertion states the equality.
+
+No interface or cycle behaviour changes. Synthesis of this RTL (gse-synth-8): 146,429 cells (145,149 before),
+wcb 32,423 (30,908; the 512 hold multiplexers and their select buffers), coalescer 55,563 (55,595), the other units
+within ABC's variation.
+
+Function checks: ``signoff run signoff/gse.toml --only lock,design,bench,coverage,mutants`` on this RTL (run
+rev54-function) passes every selected check: design 14 items, bench 16 items, coverage 99.79% of lines and 99.69%
+of branches, mutants 28 of 30 (27 caught, 1 hung; 4 others proved equivalent) and 20 of 20 in control (18 caught,
+2 hung). The survivors are write_path.sv:118 (the staging-open compare bit of before, moved by the gate-reset
+lines) and apb_regs_counter.sv:17, with the reasons given above. The bench figures are unchanged: 2000, 500, 1000,
+1000 and 500 per kcycle, 102 sparse-scatter elements, read-to-line 10 cycles (11 from first presentation).
+
+The two new assertions were each seen to fail on a broken copy of the RTL built by ``make bench``: with each
+merge-gate copy never cleared (``skid_valid | copy | accept``), wcb.sv's assertion fails in the scatter runs; with
+the request copy loaded only on a grant, coalescer.sv's fails in ten of the twelve runs.
