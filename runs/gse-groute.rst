@@ -666,3 +666,60 @@ address generator's gates is the same fault of placement. Neither is fixed yet.
      - 33,144
      - (not read)
      - 33,930
+
+The burst-path pass rebuilt on a new machine (rev53) and the gate-enable change at global route (gse-groute-21)
+---------------------------------------------------------------------------------------------------------------
+
+The build cache was empty in this session, so the burst-path netlist (RTL of commit 9404e8a, flow of commit d7ee40e,
+folder rev53) was rebuilt from synthesis to global route. Every figure of gse-groute-20 came out the same: setup
+-248.59 ps (TNS -19,869.25 ps), hold -19.72 ps, 42 overflowed tracks, 192,866 instances, 33,930.27 um2, 11,477 slew
+violators, and the same three worst paths. Runs of the flow on four threads repeat exactly across machines.
+
+The RTL of commit 6004197 (merge-word gates on registered copies of head_valid, a gate reset per unit, the
+coalescer's request copy; gse-synth-8, 146,279 cells, 52% outline 309.7 by 196.6 um) went through the same flow
+(folder rev54): placed +6.9 ps (gse-place-17), +1.7 ps after the tree and balance (gse-balance-17), and at global
+route (gse-groute-21):
+
+.. code-block:: text
+
+   hold round 1: 4055 endpoints delayed with 7006 cells, 13 left for lack of setup slack
+   HOLD AT SS AND FF, TEST PORTS FREE   worst slack min -14.89   tns min -73.69
+   SETUP AT SS, TEST PORTS LOW          worst slack max -278.98  tns max -51139.89
+   Total  8510425  3860068  45.36%  5 / 6 / 169                 (overflowed tracks)
+   wire 2,677,580 um (2,484,119 in rev53); 195,801 instances, 34,349.45 um2; 13,542 slew violators
+
+The three paths that the change aimed at are gone from the failing set: no clock gate enable of the merge words or
+of addr_gen fails, and request_line reaches no compare. The 935 failing endpoints group as follows (a count of the
+worst path to each failing endpoint at SS on global-route parasitics, by start and end register group):
+
+.. code-block:: text
+
+   worst ps  endpoints  start -> end
+    -279.0     220      u_coalescer.present_onehot -> u_coalescer.cand_field
+    -149.8      32      u_coalescer.present_onehot -> u_coalescer.cand_index
+     -92.5     202      u_addr_gen.offset -> u_addr_gen.s_data
+     -62.5     107      u_addr_gen.offset -> u_addr_gen.beat
+    -107.0     163      u_wcb.head -> u_wcb.g_merge_word      (now the words' hold multiplexers)
+     -85.6      16      u_write_path.request_pointer -> u_coalescer.present_onehot
+     -39.6      53      u_wcb.retire_hit -> u_wcb.entry_we
+     -38.8      22      u_read_path.copy_full -> u_read_path.decoded_data
+
+The worst path runs from ``present_onehot[18]`` through the entry's ``ready`` (which leaves out the presented
+entry), the rank selector and the 32-way field multiplexer into ``cand_field[209]``: 1,413 ps of data path, of
+which about 480 ps are buffers and wires (a 107.9 ps BUFx5 at the start, a 147.4 ps stage behind a BUFx3 on 39.8 fF,
+and 114.0 ps of wire into the capture pin at 342 ps of slew). In rev53 this group was not among the worst 20; the
+placement differs (8% more wire), and the coalescer's table spreads over the middle of the core, where the
+congestion map (doc/figures/gse_congestion_52_rev54.png, drawn by ``make congestion-map``) puts most of the 169
+overflowed tracks, between the coalescer and the write-combine region and at the index SRAM's lower left corner.
+The cause is the candidate cycle's exclusion of the presented entry: the plan registers the best two candidates a
+cycle ahead so that one exclusion can stand at the pick, but the RTL still excludes the presented entry in the
+candidate cycle as well. Moving that exclusion to the pick (a registered compare of the candidate's index with the
+previous presented index) is an RTL change with a model update, and was not made in this session.
+
+The rotator's select (addr_gen ``offset`` gated by the burst state into three stages of 512 multiplexers and the
+word choice) is a high-fanout select that the plan asks to replicate, and the merge words' load choice now fans out
+to 64 hold multiplexers per word. Both are planned cures for the next RTL change.
+
+Detailed routing started on this database although it misses timing, against the flow's rule, for two reasons
+that no global-route figure serves: the build cache held no routed database of any netlist, which the hand-off
+needs, and the new clock tree has never been routed and extracted.

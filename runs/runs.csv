@@ -124,3 +124,9 @@ gse-clock-tree52,2026-12-23,d7ee40e,groute of the revised RTL at 52% with the ne
 gse-place-16,2026-12-23,d7ee40e,place with the burst path at 52% (global placement 2356 s),7.6,0,9.5,,,31500,
 gse-balance-16,2026-12-23,d7ee40e,new clock tree and balance with the burst path (insertion 274.7 ps and skew 32.8 ps at the trunk rule's width; hold before groute repair),5.0,0,-38.8,,,33317,
 gse-groute-20,2026-12-23,d7ee40e,groute with the burst path and the new clock tree at 52% (42 overflowed tracks; worst the head's burst mask into the merge-word gate enables),-248.6,-19869,-19.7,42,,33930,192866
+gse-synth-8,2026-12-23,6004197,synth with the gate-enable and request-copy change (52% outline 309.7 x 196.6 um),,,,,,26500,146279
+rev54-function,2026-12-23,6004197,function checks of the gate-enable change (bench 16/16; coverage 99.79% and 99.69%; mutants 28 of 30 and 20 of 20),,,,,,,
+rev53-groute,2026-12-23,d7ee40e,groute of the burst-path netlist rebuilt on a new machine (repeats gse-groute-20 exactly),-248.6,-19869,-19.7,42,,33930,192866
+gse-place-17,2026-12-23,6004197,place with the gate-enable change at 52%,6.9,0,9.0,,,,
+gse-balance-17,2026-12-23,6004197,new clock tree and balance with the gate-enable change,1.7,0,,,,,
+gse-groute-21,2026-12-23,6004197,groute with the gate-enable change at 52% (169 overflowed tracks; worst present_onehot into the candidate fields),-279.0,-51140,-14.9,169,,34349,195801
