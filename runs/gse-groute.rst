@@ -711,10 +711,11 @@ and 114.0 ps of wire into the capture pin at 342 ps of slew). In rev53 this grou
 placement differs (8% more wire), and the coalescer's table spreads over the middle of the core, where the
 congestion map (doc/figures/gse_congestion_52_rev54.png, drawn by ``make congestion-map``) puts most of the 169
 overflowed tracks, between the coalescer and the write-combine region and at the index SRAM's lower left corner.
-The cause is the candidate cycle's exclusion of the presented entry: the plan registers the best two candidates a
-cycle ahead so that one exclusion can stand at the pick, but the RTL still excludes the presented entry in the
-candidate cycle as well. Moving that exclusion to the pick (a registered compare of the candidate's index with the
-previous presented index) is an RTL change with a model update, and was not made in this session.
+The path is the candidate cycle's exclusion of the presented entry, which the plan asks for (its split selection
+leaves out the entry presented in the candidate cycle): ``present_onehot`` reaches every entry's ``ready`` and, through
+it, the whole selector. Moving that exclusion to the pick, as a registered compare of each candidate's index with
+the previously presented index, would need a third candidate per rank to keep the offer rate, and is a change of
+the plan and of the table's model. It was not made in this session.
 
 The rotator's select (addr_gen ``offset`` gated by the burst state into three stages of 512 multiplexers and the
 word choice) is a high-fanout select that the plan asks to replicate, and the merge words' load choice now fans out
