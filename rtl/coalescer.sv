@@ -144,8 +144,8 @@ module coalescer
   logic [ENTRIES-1:0][3:0]         entry_first_taken;
   logic [ENTRIES-1:0][3:0]         entry_second_taken;
   logic [ENTRIES-1:0]              entry_offered;
-  logic [ENTRIES-1:0]              entry_ready;
   logic [ENTRIES-1:0]              entry_row_hit;
+  logic [ENTRIES-1:0]              entry_ready_any;  // may be offered, the presented entry not left out
   logic [ENTRIES-1:0][LADDR_W-1:0] entry_burst;
   logic [ENTRIES-1:0][1:0]         entry_rank;
   logic [ENTRIES-1:0]              entry_retire;
@@ -720,7 +720,7 @@ module coalescer
       .evict_bank            (evict_bank),
       .valid                 (entry_valid[e]),
       .offered               (entry_offered[e]),
-      .ready                 (entry_ready[e]),
+      .ready_any             (entry_ready_any[e]),
       .row_hit               (entry_row_hit[e]),
       .burst                 (entry_burst[e])
     );
@@ -763,11 +763,23 @@ module coalescer
   // RANK SELECTOR, CANDIDATE CYCLE
   // Each rank's best two entries, leaving out the entry presented now, with their request fields. Rank
   // availability and tags are left to the pick.
+  // The selector ranks the entries with the presented one still in and gives each rank's best three. The presented
+  // entry, where it is one of them, is dropped at the end of the cycle, which leaves the best two of the others,
+  // since the order is total within a rank. The presented flags therefore reach only that last choice and not the
+  // selector, whose depth they lengthened across the table (runs/gse-groute.rst, gse-groute-21).
   logic [ENTRIES-1:0]                 entry_first;
   logic [ENTRIES-1:0]                 entry_second;
-  logic [RANKS-1:0][1:0][ENTRIES-1:0] cand_sel;
+  logic [ENTRIES-1:0]                 entry_third;
+  logic [RANKS-1:0][2:0][ENTRIES-1:0] best_sel;         // the rank's best three, the presented entry not left out
+  logic [RANKS-1:0][2:0]              best_valid;
+  logic [RANKS-1:0][2:0]              best_hit;
+  logic [RANKS-1:0][2:0]              best_presented;
+  logic [RANKS-1:0][2:0][4:0]         best_index;
+  logic [RANKS-1:0][2:0][LADDR_W-3:0] best_field;
   logic [RANKS-1:0]                   cand_first_hit;
   logic [RANKS-1:0][1:0][LADDR_W-3:0] cand_field_next;
+  logic [RANKS-1:0][1:0]              cand_valid_next;
+  logic [RANKS-1:0][1:0][4:0]         cand_index_next;
   logic [RANKS-1:0][1:0]              cand_valid;
   logic [RANKS-1:0][1:0][4:0]         cand_index;
   logic [RANKS-1:0][1:0][LADDR_W-3:0] cand_field;       // request fields below the rank
@@ -778,26 +790,50 @@ module coalescer
     .clk      (clk),
     .rst_n    (rst_n),
     .youngest (entry_reserve),
-    .eligible (entry_ready),
+    .eligible (entry_ready_any),
     .row_hit  (entry_row_hit),
     .rank     (entry_rank),
     .first    (entry_first),
-    .second   (entry_second)
+    .second   (entry_second),
+    .third    (entry_third)
   );
 
   always_comb begin
     for (int r = 0; r < RANKS; r++) begin
+      logic drop_first;
+      logic drop_second;
       for (int e = 0; e < ENTRIES; e++) begin
-        cand_sel[r][0][e] = entry_first[e] & (entry_rank[e] == 2'(r));
-        cand_sel[r][1][e] = entry_second[e] & (entry_rank[e] == 2'(r));
+        best_sel[r][0][e] = entry_first[e] & (entry_rank[e] == 2'(r));
+        best_sel[r][1][e] = entry_second[e] & (entry_rank[e] == 2'(r));
+        best_sel[r][2][e] = entry_third[e] & (entry_rank[e] == 2'(r));
       end
-      cand_first_hit[r] = |(cand_sel[r][0] & entry_row_hit);
-      for (int k = 0; k < 2; k++) begin
-        cand_field_next[r][k] = '0;
+      for (int k = 0; k < 3; k++) begin
+        best_valid[r][k] = |best_sel[r][k];
+        best_hit[r][k] = |(best_sel[r][k] & entry_row_hit);
+        best_presented[r][k] = |(best_sel[r][k] & present_onehot);
+        best_index[r][k] = encode(best_sel[r][k]);
+        best_field[r][k] = '0;
         for (int e = 0; e < ENTRIES; e++) begin
-          cand_field_next[r][k] |= cand_sel[r][k][e] ? entry_burst[e][LADDR_W-3:0] : '0;
+          best_field[r][k] |= best_sel[r][k][e] ? entry_burst[e][LADDR_W-3:0] : '0;
         end
       end
+      drop_first = best_presented[r][0];
+      drop_second = best_presented[r][0] | best_presented[r][1];
+      cand_valid_next[r][0] = drop_first ? best_valid[r][1] : best_valid[r][0];
+      cand_valid_next[r][1] = drop_second ? best_valid[r][2] : best_valid[r][1];
+      cand_index_next[r][0] = drop_first ? best_index[r][1] : best_index[r][0];
+      cand_index_next[r][1] = drop_second ? best_index[r][2] : best_index[r][1];
+      cand_field_next[r][0] = drop_first ? best_field[r][1] : best_field[r][0];
+      cand_field_next[r][1] = drop_second ? best_field[r][2] : best_field[r][1];
+      cand_first_hit[r] = drop_first ? best_hit[r][1] : best_hit[r][0];
+    end
+  end
+
+  // No candidate is the entry presented in the candidate cycle.
+  for (genvar r = 0; r < RANKS; r++) begin : g_cand_check
+    for (genvar k = 0; k < 2; k++) begin : g_pair
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(cand_valid_next[r][k] & present_entry & (cand_index_next[r][k] == present_index)));
     end
   end
 
@@ -814,7 +850,7 @@ module coalescer
     end else begin
       for (int r = 0; r < RANKS; r++) begin
         for (int k = 0; k < 2; k++) begin
-          cand_valid[r][k] <= |cand_sel[r][k];
+          cand_valid[r][k] <= cand_valid_next[r][k];
         end
       end
       rank_turn <= rank_turn + 2'd1;
@@ -824,7 +860,7 @@ module coalescer
   always_ff @(posedge clk) begin
     for (int r = 0; r < RANKS; r++) begin
       for (int k = 0; k < 2; k++) begin
-        cand_index[r][k] <= encode(cand_sel[r][k]);
+        cand_index[r][k] <= cand_index_next[r][k];
       end
       for (int s = 0; s < RANKS; s++) begin
         rank_before[s][r] <= (s != r) & ((cand_first_hit[s] & ~cand_first_hit[r]) |

@@ -55,7 +55,7 @@ module coalescer_entry
   input  logic [7:0]                    evict_bank,
   output logic                          valid,
   output logic                          offered,        // may be offered while the hold stands
-  output logic                          ready,          // may be offered (from registers, a cycle late)
+  output logic                          ready_any,      // may be offered (from registers, a cycle late), or presented
   output logic                          row_hit,
   output logic [LADDR_W-1:0]            burst
 );
@@ -174,7 +174,8 @@ module coalescer_entry
 
   // R25: a full entry, or one that turned an element away (closed), is offered whatever the hold.
   assign offered = valid & (closed | presented | full | ~held);
-  assign ready = ready_q & valid & ~presented;
+  // The selector leaves the presented entry out at the end of its cycle, so this flag does not.
+  assign ready_any = ready_q & valid;
 
   // ROW HIT
   // Both next values come from registers, and the grant only chooses between them.

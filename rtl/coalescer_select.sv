@@ -1,4 +1,4 @@
-// Age order of the row-hit table and the first stage of the rank selector: the best two eligible entries of every
+// Age order of the row-hit table and the first stage of the rank selector: the best three eligible entries of every
 // rank, row hits first and then oldest, from registered state alone.
 module coalescer_select (
   input  logic             clk,
@@ -9,7 +9,8 @@ module coalescer_select (
   input  logic [31:0]      row_hit,
   input  logic [31:0][1:0] rank,
   output logic [31:0]      first,     // the best eligible entry of its rank
-  output logic [31:0]      second     // the second best eligible entry of its rank
+  output logic [31:0]      second,    // the second best eligible entry of its rank
+  output logic [31:0]      third      // the third best eligible entry of its rank
 );
 
   localparam int ENTRIES = 32;
@@ -40,25 +41,28 @@ module coalescer_select (
     end
   end
 
-  // At least one and at least two set bits, as a balanced tree.
-  function automatic logic [1:0] count_two(input logic [ENTRIES-1:0] bits);
+  // At least one, two and three set bits, as a balanced tree.
+  function automatic logic [2:0] count_three(input logic [ENTRIES-1:0] bits);
     logic [ENTRIES-1:0] one;
     logic [ENTRIES-1:0] two;
+    logic [ENTRIES-1:0] three;
     one = bits;
     two = '0;
+    three = '0;
     for (int width = ENTRIES / 2; width >= 1; width /= 2) begin
       for (int k = 0; k < width; k++) begin
+        three[k] = three[2*k] | three[2*k+1] | (two[2*k] & one[2*k+1]) | (one[2*k] & two[2*k+1]);
         two[k] = two[2*k] | two[2*k+1] | (one[2*k] & one[2*k+1]);
         one[k] = one[2*k] | one[2*k+1];
       end
     end
-    return {two[0], one[0]};
+    return {three[0], two[0], one[0]};
   endfunction
 
   // RANKING
   // Entry i beats entry j of the same rank when it is a row hit and j is not, or when both agree on the row hit
-  // and i is older. The order is total within a rank, so the best entry is beaten by none and the second best by
-  // exactly one.
+  // and i is older. The order is total within a rank, so the best entry is beaten by none, the second best by
+  // exactly one and the third best by exactly two.
   logic [ENTRIES-1:0][ENTRIES-1:0] beaten_by;  // [j][i]
 
   always_comb begin
@@ -77,11 +81,12 @@ module coalescer_select (
   end
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_rank
-    logic [1:0] beaten;
+    logic [2:0] beaten;
 
-    assign beaten = count_two(beaten_by[j]);
+    assign beaten = count_three(beaten_by[j]);
     assign first[j] = eligible[j] & ~beaten[0];
     assign second[j] = eligible[j] & beaten[0] & ~beaten[1];
+    assign third[j] = eligible[j] & beaten[1] & ~beaten[2];
   end
 
 endmodule

@@ -379,3 +379,33 @@ lines) and apb_regs_counter.sv:17, with the reasons given above. The bench figur
 The two new assertions were each seen to fail on a broken copy of the RTL built by ``make bench``: with each
 merge-gate copy never cleared (``skid_valid | copy | accept``), wcb.sv's assertion fails in the scatter runs; with
 the request copy loaded only on a grant, coalescer.sv's fails in ten of the twelve runs.
+
+Change after the gate enables: the presented entry left out at the end of the candidate cycle
+---------------------------------------------------------------------------------------------
+
+The reason is the worst setup group of gse-groute-21 (SS with the grade, 1250 ps period, flow of commit d7ee40e on
+the RTL of commit 6004197): 220 endpoints from ``u_coalescer.present_onehot`` into ``cand_field``, worst -279.0 ps,
+and 32 into ``cand_index``, worst -149.8 ps. The plan's candidate cycle leaves out the entry presented in that
+cycle, and the RTL did so through each entry's ``ready`` flag, so the presented flags entered the selector's
+comparison of every pair of entries and crossed the whole table before the 32-way field multiplexers.
+
+The selector now ranks the entries with the presented one still in (each entry's ``ready_any`` flag, which is the
+former ``ready`` without the presented term) and gives each rank's best three, and the presented entry, where it is
+one of them, is dropped at the end of the cycle: the first candidate is the second best when the best is the
+presented entry, and the second candidate is the third best when either of the two before it is. Within a rank the
+order is total (row hits first, then oldest), so the best two of the others are exactly the best two that the
+former selection gave, and the candidates, their fields, indices, valid flags and the first candidate's row hit,
+from which the rank order is formed, are unchanged in every cycle. The presented flags now reach only the last
+two-way choices. The plan's statement of the candidate cycle and the table's model are unchanged, since the change
+is one of structure only. An assertion states that no candidate is the entry presented in the candidate cycle; it
+was seen to fail in every run of ``make bench`` on a broken copy of the RTL that never drops the best entry.
+
+Cost: a third selection output (a count to three in each entry's beaten tree) and a third field multiplexer per
+rank.
+
+Function checks: ``signoff run signoff/gse.toml --only lock,design,bench,coverage,mutants`` on this RTL (run
+rev55-function) passes every selected check: design 14 items, bench 16 items, coverage 99.79% of lines and 99.69%
+of branches, mutants 28 of 30 (27 caught, 1 hung; 4 proved equivalent) and 20 of 20 in control (19 caught, 1 hung),
+with the same two survivors (write_path.sv:118 and apb_regs_counter.sv:17). The bench figures are unchanged. Synthesis
+(gse-synth-9): 150,613 cells, coalescer 60,622 (55,563); the outline stays 309.7 by 196.6 um, since the core's
+height is set by the register-file column on the macro grid, and the starting utilization is 51.6% (50.7% before).
