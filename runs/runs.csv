@@ -130,5 +130,5 @@ rev53-groute,2026-12-23,d7ee40e,groute of the burst-path netlist rebuilt on a ne
 gse-place-17,2026-12-23,6004197,place with the gate-enable change at 52%,6.9,0,9.0,,,,
 gse-balance-17,2026-12-23,6004197,new clock tree and balance with the gate-enable change,1.7,0,,,,,
 gse-groute-21,2026-12-23,6004197,groute with the gate-enable change at 52% (169 overflowed tracks; worst present_onehot into the candidate fields),-279.0,-51140,-14.9,169,,34349,195801
-gse-synth-9,2026-12-23,COMMIT,synth with the presented entry left out at the end of the candidate cycle (outline 309.7 x 196.6 um; starting utilization 51.6%),,,,,,27000,150613
-rev55-function,2026-12-23,COMMIT,function checks of the candidate-cycle change (bench 16/16; coverage 99.79% and 99.69%; mutants 28 of 30 and 20 of 20),,,,,,,
+gse-synth-9,2026-12-23,ee06bbc,synth with the presented entry left out at the end of the candidate cycle (outline 309.7 x 196.6 um; starting utilization 51.6%),,,,,,27000,150613
+rev55-function,2026-12-23,ee06bbc,function checks of the candidate-cycle change (bench 16/16; coverage 99.79% and 99.69%; mutants 28 of 30 and 20 of 20),,,,,,,
