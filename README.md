@@ -24,31 +24,33 @@ runs/). Its hand-off views and end-of-life timing reports were made by `make han
 commit 1841eda (gse-synth-6 onwards) have reached global route, and the revised RTL's 52% pass has one routed and
 extracted database without the ECO stage (gse-droute-9 and gse-final-noeco-1, flow of commit e21fcea), which is
 where the table quotes them. The new clock tree (commit d7ee40e) has been run to global route on the revised
-netlist (gse-clock-tree52) and on the netlist with the burst path (gse-synth-7 to gse-groute-20). Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on
-the RTL with the burst path (run burst-function2, commit 9404e8a). Items marked open are listed
+netlist (gse-clock-tree52) and on the netlist with the burst path (gse-synth-7 to gse-groute-20). Two RTL changes followed (commit 6004197, gate enables
+and the request copy, run to global route as gse-synth-8 to gse-groute-21; commit ee06bbc, the candidate cycle of the
+rank selector). Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of
+commit ee06bbc (run rev55-function). Items marked open are listed
 in `signoff/pending` or below.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
-| RTL bench, 12 runs | BENCH PASS | all pass | met | burst-function2, 9404e8a |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | met | burst-function2, 9404e8a |
-| coverage (lines, branches) | 90%, 90% | 99.79%, 99.68% | met | burst-function2, 9404e8a |
-| gather elements per kcycle | 2000 at LANES 2 | 2000 | met | burst-function2, 9404e8a |
-| dense lines per kcycle | 500 | 500 | met | burst-function2, 9404e8a |
-| column requests per kcycle | 1000 | 1000 | met | burst-function2, 9404e8a |
-| write-combine merges per kcycle | 500 | 500 | met | burst-function2, 9404e8a |
-| read to dense line | at most 10 cycles from acceptance | 10 (11 from first presentation, reported) | met | burst-function2, 9404e8a |
-| starting utilization | 52% | 40% in the eighth pass (missed); 51.7% in the 52% passes, which have not been routed | open | gse-final-8, 0ae50b6; gse-synth-6, 1841eda |
-| die area | at most 54,100 um2 | 69,242 um2 (eighth pass); 53,061 um2 for the frozen netlist at 52%; 56,905 um2 for the revised netlist at 52%; 59,542 um2 with the burst path at 52% | missed | gse-final-8; gse-synth-5, faab10c; gse-synth-6, 1841eda; gse-synth-7, 9404e8a |
-| placed cells (fill and taps aside) | about 50,000 (estimate) | 196,907 routed (eighth pass); 145,012 synthesized with the burst path (135,580 before it) | missed | gse-final-8; gse-synth-7, 9404e8a |
-| setup at SS with aging, placed | 0 | +0.57 ps on the revised RTL at 52% after the balanced tree (gse-balance-15), +5.8 ps placed (the coalescer's selection and merge paths out of the worst 20); +7.1 ps on the frozen netlist at 52% placed by timing, -17.9 ps by wire length | met | gse-balance-15, gse-place-15, 584ed56; gse-place-13; gse-place-12, faab10c |
-| setup at SS with aging, global route | 0 | -248.6 ps with the burst path and the new tree at 52% (42 overflowed tracks, TNS -19.9 ns), worst the write-combine head's burst mask into the merge-word clock gate enables across the die, then the coalescer's request line into its present flags (-135.0 ps) and the core reset copy into the address generator's gate enables (-123.6 ps); the hit lookup and scatter port paths are gone from the worst. -116.7 ps on the revised RTL with the new tree; -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-20, d7ee40e; gse-clock-tree52; gse-groute-19, 584ed56 |
+| RTL bench, 12 runs | BENCH PASS | all pass | met | rev55-function, ee06bbc |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | met | rev55-function, ee06bbc |
+| coverage (lines, branches) | 90%, 90% | 99.79%, 99.69% | met | rev55-function, ee06bbc |
+| gather elements per kcycle | 2000 at LANES 2 | 2000 | met | rev55-function, ee06bbc |
+| dense lines per kcycle | 500 | 500 | met | rev55-function, ee06bbc |
+| column requests per kcycle | 1000 | 1000 | met | rev55-function, ee06bbc |
+| write-combine merges per kcycle | 500 | 500 | met | rev55-function, ee06bbc |
+| read to dense line | at most 10 cycles from acceptance | 10 (11 from first presentation, reported) | met | rev55-function, ee06bbc |
+| starting utilization | 52% | 51.6% on the current RTL (the core's height is set by the register-file column on the macro grid), not yet routed; 40% in the eighth pass | open | gse-synth-9, ee06bbc; gse-final-8, 0ae50b6 |
+| die area | at most 54,100 um2 | 69,242 um2 (eighth pass); 53,061 um2 for the frozen netlist at 52%; 56,905 um2 for the revised netlist at 52%; 59,542 um2 with the burst path at 52%; 60,883 um2 (309.7 x 196.6 um) on the current RTL | missed | gse-final-8; gse-synth-5, faab10c; gse-synth-6, 1841eda; gse-synth-7, 9404e8a; gse-synth-9, ee06bbc |
+| placed cells (fill and taps aside) | about 50,000 (estimate) | 150,613 synthesized on the current RTL (145,012 with the burst path, 135,580 before it); 196,907 routed (eighth pass) | missed | gse-synth-9, ee06bbc; gse-synth-7, 9404e8a; gse-final-8 |
+| setup at SS with aging, placed | 0 | +6.9 ps placed and +1.7 ps after the balanced tree with the gate-enable change (gse-place-17, gse-balance-17, 6004197); +0.57 ps on the revised RTL at 52% after the balanced tree (gse-balance-15), +5.8 ps placed (the coalescer's selection and merge paths out of the worst 20); +7.1 ps on the frozen netlist at 52% placed by timing, -17.9 ps by wire length | met | gse-balance-15, gse-place-15, 584ed56; gse-place-13; gse-place-12, faab10c |
+| setup at SS with aging, global route | 0 | -279.0 ps with the gate-enable change (TNS -51.1 ns, 169 overflowed tracks), led by the presented entry's exclusion in the coalescer's candidate cycle (220 endpoints), then the rotator's offset select (-92.5 ps) and the merge words' hold multiplexers (-107.0 ps); the merge-word and reset gate-enable paths are gone. -248.6 ps with the burst path and the new tree at 52% (42 overflowed tracks, TNS -19.9 ns), worst the write-combine head's burst mask into the merge-word clock gate enables across the die, then the coalescer's request line into its present flags (-135.0 ps) and the core reset copy into the address generator's gate enables (-123.6 ps); the hit lookup and scatter port paths are gone from the worst. -116.7 ps on the revised RTL with the new tree; -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-21, 6004197; gse-groute-20, d7ee40e; gse-clock-tree52; gse-groute-19, 584ed56 |
 | setup at SS with aging, routed | 0 | -325.0 ps at 52% on the revised RTL without the ECO (TNS -53.7 ns; worst the write-combine hit lookup and the scatter data port, both cut in commit 9404e8a); -261.3 ps in the end-of-life report (TNS -125.4 ns, 1,989 endpoints; worst host_wr_valid into the host write clock gates, which the revised RTL removes); sign-off on gse-final-6: -561.7 ps | missed | gse-final-noeco-1, e21fcea; gse-handoff-1 on gse-final-8, 6c0c82f; gse-signoff-7 |
 | hold at SS and FF | 0 ps | +17.8 ps at SS and -7.7 ps at FF (2 endpoints) in the end-of-life reports; sign-off on gse-final-6: -130.3 ps at FF | missed | gse-handoff-1 on gse-final-8; gse-signoff-7 |
 | clock insertion at SS, aged | at most 350 ps (190 to the taps, 130 below them, 30 margin) | new tree at global route, estimated: 272.2 ps with the trunk at its rule's width (162.4 to the tap, 105.7 below it at the tree stage), 424.2 ps if the trunk were at the default width; not yet routed. Eighth pass routed: 484.6 ps | open | gse-clock-tree52, d7ee40e; gse-final-8, 0ae50b6 |
 | clock skew at SS, aged | at most 80 ps | 77.6 ps routed and extracted | met | gse-final-8, 0ae50b6 |
 | SLVT share | at most 25% of cells | 19.22% (37,854 of 196,907) | met | gse-final-8, 0ae50b6 |
-| global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros, 132 on the revised RTL, 32 with the new clock tree, 42 with the burst path and the new tree | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17; gse-groute-19; gse-clock-tree52, d7ee40e; gse-groute-20, d7ee40e |
+| global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros, 132 on the revised RTL, 32 with the new clock tree, 42 with the burst path and the new tree, 169 with the gate-enable change | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17; gse-groute-19; gse-clock-tree52, d7ee40e; gse-groute-20, d7ee40e; gse-groute-21, 6004197 |
 | detailed route violations | none | 1,545 markers at 52% after 15 passes, 1,382 of them beside the scatter data pins where hold cells crowd (gse-droute-9, e21fcea; no ECO or reroute); 9 router markers at one write-combine SRAM's pin edge (gse-reroute-1); the ECO now keeps its cells off macro pin edges, not yet routed | missed | gse-final-8, 0ae50b6 |
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops) | met | gse-final-8, 0ae50b6 |
 | four-state reset, control outputs | none unknown | 12 of 12 known (also on the revised RTL's synthesis) | met | gse-final-8, 0ae50b6 |
@@ -89,24 +91,38 @@ Closed:
 - `make handoff` with read-back of every view, the end-of-life timing reports, the clock-layer report under the
   via-stack rule, and the integration notes.
 
+- The gate enables of the plan's rule (commit 6004197): the merge-word gates open on registered copies of
+  head_valid, each unit registers its own gate reset, and the coalescer's compares read a core-side copy of the
+  request registers. At global route (gse-groute-21) none of the three former worst paths fails.
+- The presented entry is left out at the end of the rank selector's candidate cycle (commit ee06bbc), with the same
+  candidates in every cycle; function checks pass (rev55-function). Its flow run had not reached global route when
+  this was written.
+
 Open:
+
+- The gate-enable change at global route (gse-groute-21): setup -279.0 ps with 935 failing endpoints, led by the
+  presented entry's exclusion inside the coalescer's selector (cured in commit ee06bbc, not yet judged at global
+  route), the rotator's offset select in addr_gen (-92.5 ps) and the merge words' hold multiplexers in wcb
+  (-107.0 ps); 169 overflowed tracks in the middle of the core (doc/figures/gse_congestion_52_rev54.png).
+- The build cache of earlier sessions was lost with its machine, so no routed database exists now; the detailed
+  route of gse-groute-21 was started for a routed database and the new tree's first routed clock, and had not
+  finished when this was written.
 
 - Routing at 52%: the revised RTL's detailed route (gse-droute-9) ended with 1,545 markers, 1,382 of them in the
   30 um square beside the scatter data pins, where the old tree's hold cells crowd; its final stage without the ECO
   (gse-final-noeco-1, doc/figures/gse_routed_52.png) has setup -325.0 ps and hold -55.9 ps extracted, with 16,907
   slew violators that the ECO stage repairs. The pass with the burst path and the new clock tree has not been
   routed.
-- The burst-path netlist with the new tree at global route (gse-groute-20): 42 overflowed tracks, hold -19.7 ps
-  (6,688 hold cells), setup -248.6 ps. The burst path's head register drives the merge-word clock gates' enables
-  through logic across the die, which breaks the plan's rule for gate enables, and the core reset copy reaches the
-  address generator's gate enables from afar. Both need their enables registered beside the gates (an RTL change).
+- The burst-path netlist with the new tree at global route (gse-groute-20, repeated exactly on a new machine as
+  rev53): 42 overflowed tracks, hold -19.7 ps (6,688 hold cells), setup -248.6 ps, led by the gate-enable paths
+  that commit 6004197 removes.
 - The new clock tree rests on the trunk rule reaching the routed database: with the trunk at the default width
   the estimate reads 424.2 ps of insertion. Detailed routing, extraction and the clock-layer check of the new tree
   have not run.
 - The die-area goal: the revision added 12,385 synthesized cells, 11,000 of them in the coalescer's split
   selection, and the burst path about 9,400 more (gse-synth-7, 145,012 cells), so the 52% outline is 59,542 um2
   against 54,100.
-- Two mutants survive: a staging compare bit whose value never occurs (write_path.sv:106), and a counter's
+- Two mutants survive: a staging compare bit whose value never occurs (write_path.sv:118), and a counter's
   clock-gate enable that changes only power (apb_regs_counter.sv:17). The testbench may not reach inside the
   design and the mutants are built without the RTL's assertions, so no idle-activity assertion can catch the
   second.
