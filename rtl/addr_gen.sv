@@ -437,6 +437,25 @@ module addr_gen
     offset <= next_offset;
   end
 
+  // ROTATION SELECT COPIES
+  // The offset selects 512 bits in each of the rotator's three stages and again in the burst word choice. Each burst
+  // word's multiplexers read their own copy, loaded with offset, so that no select net drives all 512 bits (plan,
+  // high-fanout selects). Each copy has a clock gate of its own, which also keeps synthesis from merging the copies.
+  logic [7:0][2:0] offset_copy;
+  logic [7:0]      gclk_offset_copy;
+
+  for (genvar b = 0; b < 8; b++) begin : g_offset_copy
+    gse_clock_gate u_cg (
+      .clk(clk), .rst_n(gate_rst_n), .enable(switch), .test_enable(test_mode), .gclk(gclk_offset_copy[b])
+    );
+
+    always_ff @(posedge gclk_offset_copy[b]) begin
+      offset_copy[b] <= next_offset;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) offset_copy == {8{offset}});
+
   // After the first bundle every burst bundle starts at word 0 of its burst.
   logic [16:0] remaining_after;
 
@@ -458,25 +477,32 @@ module addr_gen
   // On the burst path, word w of beat m belongs to burst word w + offset, so the beat is rotated by the offset. Burst
   // words from the offset up come from the beat that the bundle takes, and those below it from the previous beat,
   // kept rotated. The lane path rotates by 0.
-  logic [2:0]       rotation;
+  logic [7:0][2:0]  rotation;             // per burst word, from that word's offset copy
+  logic             rotate;
   logic [7:0][63:0] incoming;
   logic [7:0][63:0] rotated_one;
   logic [7:0][63:0] rotated_two;
   logic [7:0][63:0] rotated;
 
-  assign rotation = (active & burst & ~first_beat) ? offset : 3'd0;
+  assign rotate = active & burst & ~first_beat;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      rotation[b] = rotate ? offset_copy[b] : 3'd0;
+    end
+  end
   assign incoming = wd_data;
 
   // Three stages of two-way multiplexers, by one, two and four words
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      rotated_one[b] = rotation[0] ? incoming[(b + 7) % 8] : incoming[b];
+      rotated_one[b] = rotation[b][0] ? incoming[(b + 7) % 8] : incoming[b];
     end
     for (int b = 0; b < 8; b++) begin
-      rotated_two[b] = rotation[1] ? rotated_one[(b + 6) % 8] : rotated_one[b];
+      rotated_two[b] = rotation[b][1] ? rotated_one[(b + 6) % 8] : rotated_one[b];
     end
     for (int b = 0; b < 8; b++) begin
-      rotated[b] = rotation[2] ? rotated_two[(b + 4) % 8] : rotated_two[b];
+      rotated[b] = rotation[b][2] ? rotated_two[(b + 4) % 8] : rotated_two[b];
     end
   end
 
@@ -562,7 +588,7 @@ module addr_gen
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      burst_data[b] = (3'(b) >= offset) ? rotated[b] : beat[64 * b +: 64];
+      burst_data[b] = (3'(b) >= offset_copy[b]) ? rotated[b] : beat[64 * b +: 64];
     end
   end
 

@@ -409,3 +409,20 @@ of branches, mutants 28 of 30 (27 caught, 1 hung; 4 proved equivalent) and 20 of
 with the same two survivors (write_path.sv:118 and apb_regs_counter.sv:17). The bench figures are unchanged. Synthesis
 (gse-synth-9): 150,613 cells, coalescer 60,622 (55,563); the outline stays 309.7 by 196.6 um, since the core's
 height is set by the register-file column on the macro grid, and the starting utilization is 51.6% (50.7% before).
+
+Change after the candidate cycle: the rotator's select copies
+-------------------------------------------------------------
+
+The reason is the second setup group of gse-groute-21: 202 endpoints from ``u_addr_gen.offset`` into ``s_data``
+(worst -92.5 ps) and 107 into ``beat`` (-62.5 ps). The burst offset selects all 512 bits in each of the rotator's
+three stages and again in the burst word choice, so each of its three bits drove about 1,000 multiplexer selects
+through buffer trees. Each burst word's multiplexers now read their own copy of the offset, loaded with it under a
+clock gate of its own (the separate gated clocks also keep synthesis from merging the copies: gse-synth-10 keeps
+all 24 copy flops). An assertion states that every copy equals the offset; it was seen to fail in every run of
+``make bench`` on a broken copy of the RTL that loads one copy with its lowest bit inverted. No cycle behaviour
+changes.
+
+Function checks (run rev56-function, ``-j 2``): every selected check passes, design 14, bench 16, coverage 99.79%
+and 99.69%, mutants 28 of 30 (27 caught, 1 hung; 4 equivalent) and 20 of 20 in control, with the same two
+survivors. Synthesis (gse-synth-10): 151,325 cells (addr_gen 9,834, was 9,763). This change has not been through
+the flow.
