@@ -132,5 +132,5 @@ gse-balance-17,2026-12-23,6004197,new clock tree and balance with the gate-enabl
 gse-groute-21,2026-12-23,6004197,groute with the gate-enable change at 52% (169 overflowed tracks; worst present_onehot into the candidate fields),-279.0,-51140,-14.9,169,,34349,195801
 gse-synth-9,2026-12-23,ee06bbc,synth with the presented entry left out at the end of the candidate cycle (outline 309.7 x 196.6 um; starting utilization 51.6%),,,,,,27000,150613
 rev55-function,2026-12-23,ee06bbc,function checks of the candidate-cycle change (bench 16/16; coverage 99.79% and 99.69%; mutants 28 of 30 and 20 of 20),,,,,,,
-gse-synth-10,2026-12-23,COMMIT,synth with the rotator's select copies (not yet through the flow),,,,,,27000,151183
-rev56-function,2026-12-23,COMMIT,function checks of the rotator's select copies (bench 16/16; coverage 99.80% and 99.69%; mutants 28 of 30 and 20 of 20),,,,,,,
+gse-synth-10,2026-12-23,50ca941,synth with the rotator's select copies (not yet through the flow),,,,,,27000,151183
+rev56-function,2026-12-23,50ca941,function checks of the rotator's select copies (bench 16/16; coverage 99.80% and 99.69%; mutants 28 of 30 and 20 of 20),,,,,,,
