@@ -724,3 +724,20 @@ to 64 hold multiplexers per word. Both are planned cures for the next RTL change
 Detailed routing started on this database although it misses timing, against the flow's rule, for two reasons
 that no global-route figure serves: the build cache held no routed database of any netlist, which the hand-off
 needs, and the new clock tree has never been routed and extracted.
+
+Detailed route of the gate-enable change (gse-droute-10)
+--------------------------------------------------------
+
+The droute stage (commit e21fcea's script, 10 threads) on gse-groute-21 took 6,442 s. Violations after each pass:
+
+.. code-block:: text
+
+   85399 26070 25228 1733 553 287 157 135 ... 51 44 19 19   (15 passes)
+
+It ended with 19 markers (9 end-of-line keep-out, 5 metal spacing, 3 end-of-line spacing, 1 cut spacing, 1 short),
+all in a 3 by 2 um window at x 135.5 to 138.3 um, y 139.8 to 141.4 um: the lower-left pin edge of the index SRAM
+``u_index_fetch.u_ring.u_ram``, among hold delay cells (``hold_delay_3489``, ``3783``, ``3923``) and the ring's read
+data, where the congestion map of gse-groute-21 shows its densest bins. gse-droute-9 had ended with 1,545 markers
+after as many passes, 1,382 of them beside the scatter data pins; with the new tree's shorter hold chains that
+corner now routes clean. The cure for the last window is the one the plan gives for the write-combine SRAMs'
+edges: keep repair and hold cells off the macro's pin edge.
