@@ -351,3 +351,32 @@ What failed or was not checked
 - The leaf buffers drive up to 24 registers like the gate copies, so the fanout limit of 16 in the balance stage
   reports 928 violators against 731 in rev52.
 - The plan's clocking section was brought to this tree with the commit that carried it.
+
+The new tree routed and extracted (gse-final-noeco-2)
+-----------------------------------------------------
+
+The tree of commit d7ee40e was first routed on the RTL of commit 6004197 (gse-droute-10, then the final stage
+directly on the detailed route, ``make final-without-eco``, folder rev54-noeco). ``make clock-report`` and
+``make clock-layers`` on its database and SPEF, SS with the grade:
+
+.. code-block:: text
+
+   core_clk: 28898 sinks
+       insertion max 410.3 ps, min 337.8 ps, mean 375.5 ps, skew 72.5 ps
+       budget parts in ps            latest   earliest   budget
+           port to the tap           281.1      257.0      190  over
+           tap to the sink           129.2       80.9      130
+           left of the cap           -60.3       12.2       30  short
+   FAIL clock_report: core_clk insertion 410.3 ps over 350 ps
+   FAIL clock_layers: 808 of 824 nets with wire below M6 off the via stacks at their pins, or without wire
+       267 of them without any wire on M6 or M7
+       longest piece off the stacks by layer: M2 in 175 nets, M3 in 453 nets, M4 in 105 nets, M5 in 75 nets
+
+Against the old tree routed at 52% (gse-final-noeco-1: 477.6 ps, 219.6 ps to its tap, skew 116.4 ps) the insertion
+is 67 ps lower and the skew within the 80 ps limit, and the part below the taps meets its 130 ps. The part from the
+port to the taps is 91 ps over its 190 ps budget, where the global-route estimate gave 162.4 ps: the same gap of
+about 90 ps between the trunk model and extraction that the old tree showed. The trunk model therefore
+underestimates the routed trunk, and the trunk needs either stronger or more stages, or less wire, before the cap
+can be met. The clock-layer rule fails on almost every net above the leaves: the detailed router leaves short pieces
+on M3 to M5 at nearly every pin beyond the via-stack allowance (mostly under 1 um), and 267 short nets have no M6
+or M7 wire at all; the trunk's first stage has 0.67 um on M4 with its far end 46.9 um from the nearest pin.
