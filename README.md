@@ -45,16 +45,16 @@ in `signoff/pending` or below.
 | placed cells (fill and taps aside) | about 50,000 (estimate) | 150,613 synthesized on the current RTL (145,012 with the burst path, 135,580 before it); 196,907 routed (eighth pass) | missed | gse-synth-9, ee06bbc; gse-synth-7, 9404e8a; gse-final-8 |
 | setup at SS with aging, placed | 0 | +6.9 ps placed and +1.7 ps after the balanced tree with the gate-enable change (gse-place-17, gse-balance-17, 6004197); +0.57 ps on the revised RTL at 52% after the balanced tree (gse-balance-15), +5.8 ps placed (the coalescer's selection and merge paths out of the worst 20); +7.1 ps on the frozen netlist at 52% placed by timing, -17.9 ps by wire length | met | gse-balance-15, gse-place-15, 584ed56; gse-place-13; gse-place-12, faab10c |
 | setup at SS with aging, global route | 0 | -279.0 ps with the gate-enable change (TNS -51.1 ns, 169 overflowed tracks), led by the presented entry's exclusion in the coalescer's candidate cycle (220 endpoints), then the rotator's offset select (-92.5 ps) and the merge words' hold multiplexers (-107.0 ps); the merge-word and reset gate-enable paths are gone. -248.6 ps with the burst path and the new tree at 52% (42 overflowed tracks, TNS -19.9 ns), worst the write-combine head's burst mask into the merge-word clock gate enables across the die, then the coalescer's request line into its present flags (-135.0 ps) and the core reset copy into the address generator's gate enables (-123.6 ps); the hit lookup and scatter port paths are gone from the worst. -116.7 ps on the revised RTL with the new tree; -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-21, 6004197; gse-groute-20, d7ee40e; gse-clock-tree52; gse-groute-19, 584ed56 |
-| setup at SS with aging, routed | 0 | -325.0 ps at 52% on the revised RTL without the ECO (TNS -53.7 ns; worst the write-combine hit lookup and the scatter data port, both cut in commit 9404e8a); -261.3 ps in the end-of-life report (TNS -125.4 ns, 1,989 endpoints; worst host_wr_valid into the host write clock gates, which the revised RTL removes); sign-off on gse-final-6: -561.7 ps | missed | gse-final-noeco-1, e21fcea; gse-handoff-1 on gse-final-8, 6c0c82f; gse-signoff-7 |
-| hold at SS and FF | 0 ps | +17.8 ps at SS and -7.7 ps at FF (2 endpoints) in the end-of-life reports; sign-off on gse-final-6: -130.3 ps at FF | missed | gse-handoff-1 on gse-final-8; gse-signoff-7 |
-| clock insertion at SS, aged | at most 350 ps (190 to the taps, 130 below them, 30 margin) | new tree at global route, estimated: 272.2 ps with the trunk at its rule's width (162.4 to the tap, 105.7 below it at the tree stage), 424.2 ps if the trunk were at the default width; not yet routed. Eighth pass routed: 484.6 ps | open | gse-clock-tree52, d7ee40e; gse-final-8, 0ae50b6 |
-| clock skew at SS, aged | at most 80 ps | 77.6 ps routed and extracted | met | gse-final-8, 0ae50b6 |
+| setup at SS with aging, routed | 0 | -410.7 ps at 52% with the gate-enable change, extracted, without the ECO (TNS -143.5 ns; worst the presented entry's exclusion in the coalescer's selector, which commit ee06bbc moves out; flow report); -325.0 ps on the revised RTL without the ECO; -261.3 ps in the eighth pass's end-of-life report; sign-off on gse-final-6: -561.7 ps | missed | gse-final-noeco-2, 6004197; gse-final-noeco-1, e21fcea; gse-handoff-1 on gse-final-8, 6c0c82f; gse-signoff-7 |
+| hold at SS and FF | 0 ps | -69.7 ps at FF at 52% without the ECO (host ready inputs; flow report); +17.8 ps at SS and -7.7 ps at FF (2 endpoints) in the eighth pass's end-of-life reports; sign-off on gse-final-6: -130.3 ps at FF | missed | gse-final-noeco-2, 6004197; gse-handoff-1 on gse-final-8; gse-signoff-7 |
+| clock insertion at SS, aged | at most 350 ps (190 to the taps, 130 below them, 30 margin) | 410.3 ps with the new tree routed and extracted at 52% (281.1 ps to the tap, 129.2 ps below it); the global-route estimate was 272.2 ps, about 90 ps optimistic on the trunk. Old tree at 52%: 477.6 ps; eighth pass: 484.6 ps | missed | gse-final-noeco-2, 6004197 (tree of d7ee40e); gse-final-noeco-1; gse-final-8 |
+| clock skew at SS, aged | at most 80 ps | 72.5 ps with the new tree routed and extracted at 52%; 77.6 ps in the eighth pass | met | gse-final-noeco-2, 6004197; gse-final-8, 0ae50b6 |
 | SLVT share | at most 25% of cells | 19.22% (37,854 of 196,907) | met | gse-final-8, 0ae50b6 |
 | global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros, 132 on the revised RTL, 32 with the new clock tree, 42 with the burst path and the new tree, 169 with the gate-enable change | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17; gse-groute-19; gse-clock-tree52, d7ee40e; gse-groute-20, d7ee40e; gse-groute-21, 6004197 |
-| detailed route violations | none | 1,545 markers at 52% after 15 passes, 1,382 of them beside the scatter data pins where hold cells crowd (gse-droute-9, e21fcea; no ECO or reroute); 9 router markers at one write-combine SRAM's pin edge (gse-reroute-1); the ECO now keeps its cells off macro pin edges, not yet routed | missed | gse-final-8, 0ae50b6 |
+| detailed route violations | none | 19 markers at 52% after 15 passes, all at the index SRAM's lower-left pin edge among hold cells (no ECO or reroute); 1,545 in the revised RTL's route | missed | gse-droute-10, 6004197; gse-droute-9, e21fcea |
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops) | met | gse-final-8, 0ae50b6 |
 | four-state reset, control outputs | none unknown | 12 of 12 known (also on the revised RTL's synthesis) | met | gse-final-8, 0ae50b6 |
-| clock layers above the leaves | M6 and M7 apart from the via stacks at pins | new tree: 721 nets above the leaves (3,194 in the old), 662 with guides on M6 and M7 only, not yet routed (gse-clock-tree52); eighth pass: 4,350 of 4,395 nets fail, 3,958 of them the balance stage's delay chains, and all 7 trunk and H-tree nets | missed | gse-final-8, 0ae50b6 (check of commit 76b5352) |
+| clock layers above the leaves | M6 and M7 apart from the via stacks at pins | new tree routed: 808 of 824 nets fail, with short pieces on M2 to M5 at their pins and 267 short nets with no M6 or M7 wire; eighth pass: 4,350 of 4,395 | missed | gse-final-noeco-2, 6004197 (check of commit 76b5352); gse-final-8 |
 | LVS | clean | 5 shorts at the same SRAM pin edge (the seventh pass was clean) | missed | gse-signoff-9 on gse-final-8 |
 | DRC, kit deck, sampled | clean | no marker in the judged rules in 143 windows; 63,494 markers in 16 rules that stock blocks break too are not judged | met in the judged rules | gse-signoff-9 on gse-final-8 |
 | crossings | every crossing of its scheme | all pass | met | gse-signoff-4, gse-final-3 |
