@@ -23,7 +23,9 @@ runs/). Its hand-off views and end-of-life timing reports were made by `make han
 (gse-handoff-1). The 52% passes on the frozen netlist (gse-place-12 to gse-groute-18) and on the revised RTL of
 commit 1841eda (gse-synth-6 onwards) have reached global route, and the revised RTL's 52% pass has one routed and
 extracted database without the ECO stage (gse-droute-9 and gse-final-noeco-1, flow of commit e21fcea), which is
-where the table quotes them. The new clock tree (commit d7ee40e) has been run to global route on the revised
+where the table quotes them. The gate-enable change (commit 6004197) has the 52% core's latest routed and
+extracted database without the ECO stage (gse-droute-10 and gse-final-noeco-2, flow of commit e21fcea), which the
+table quotes for routing and the clock. The new clock tree (commit d7ee40e) has been run to global route on the revised
 netlist (gse-clock-tree52) and on the netlist with the burst path (gse-synth-7 to gse-groute-20). Two RTL changes followed (commit 6004197, gate enables
 and the request copy, run to global route as gse-synth-8 to gse-groute-21; commit ee06bbc, the candidate cycle of the
 rank selector). Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of
@@ -104,24 +106,21 @@ Open:
   presented entry's exclusion inside the coalescer's selector (cured in commit ee06bbc, not yet judged at global
   route), the rotator's offset select in addr_gen (-92.5 ps) and the merge words' hold multiplexers in wcb
   (-107.0 ps); 169 overflowed tracks in the middle of the core (doc/figures/gse_congestion_52_rev54.png).
-- The build cache of earlier sessions was lost with its machine, so no routed database exists now; the detailed
-  route of gse-groute-21 was started for a routed database and the new tree's first routed clock, and had not
-  finished when this was written.
-
-- Routing at 52%: the revised RTL's detailed route (gse-droute-9) ended with 1,545 markers, 1,382 of them in the
-  30 um square beside the scatter data pins, where the old tree's hold cells crowd; its final stage without the ECO
-  (gse-final-noeco-1, doc/figures/gse_routed_52.png) has setup -325.0 ps and hold -55.9 ps extracted, with 16,907
-  slew violators that the ECO stage repairs. The pass with the burst path and the new clock tree has not been
-  routed.
+- Routing at 52%: the gate-enable change's detailed route (gse-droute-10, 6,442 s) ended with 19 markers, all at
+  the index SRAM's lower-left pin edge among hold delay cells (1,545 in the revised RTL's gse-droute-9). Its final
+  stage without the ECO (gse-final-noeco-2, doc/figures/gse_routed_52_rev54.png) reads setup -410.7 ps, hold
+  -69.7 ps and 18,112 slew violators extracted, before the ECO stage, which has not run on it. The build cache of
+  earlier sessions was lost with its machine, so this is the only routed database, and it was routed although its
+  global route missed timing (runs/gse-groute.rst says why).
+- The new clock tree routed: 410.3 ps of insertion against 350, of which 281.1 ps lie above the taps against 190;
+  the trunk model at global route was about 90 ps optimistic. 808 of 824 nets above the leaves break the
+  clock-layer rule with short pieces below M6 at their pins (runs/gse-clock-tree52.rst).
 - The burst-path netlist with the new tree at global route (gse-groute-20, repeated exactly on a new machine as
   rev53): 42 overflowed tracks, hold -19.7 ps (6,688 hold cells), setup -248.6 ps, led by the gate-enable paths
   that commit 6004197 removes.
-- The new clock tree rests on the trunk rule reaching the routed database: with the trunk at the default width
-  the estimate reads 424.2 ps of insertion. Detailed routing, extraction and the clock-layer check of the new tree
-  have not run.
 - The die-area goal: the revision added 12,385 synthesized cells, 11,000 of them in the coalescer's split
-  selection, and the burst path about 9,400 more (gse-synth-7, 145,012 cells), so the 52% outline is 59,542 um2
-  against 54,100.
+  selection, the burst path about 9,400 more, and the gate-enable and candidate-cycle changes about 5,600 more
+  (gse-synth-9, 150,613 cells), so the outline is 60,883 um2 against 54,100.
 - Two mutants survive: a staging compare bit whose value never occurs (write_path.sv:118), and a counter's
   clock-gate enable that changes only power (apb_regs_counter.sv:17). The testbench may not reach inside the
   design and the mutants are built without the RTL's assertions, so no idle-activity assertion can catch the
