@@ -46,13 +46,13 @@ in `signoff/pending` or below.
 | die area | at most 54,100 um2 | 69,242 um2 (eighth pass); 53,061 um2 for the frozen netlist at 52%; 56,905 um2 for the revised netlist at 52%; 59,542 um2 with the burst path at 52%; 60,883 um2 (309.7 x 196.6 um) on the current RTL | missed | gse-final-8; gse-synth-5, faab10c; gse-synth-6, 1841eda; gse-synth-7, 9404e8a; gse-synth-9, ee06bbc |
 | placed cells (fill and taps aside) | about 50,000 (estimate) | 150,613 synthesized on the current RTL (145,012 with the burst path, 135,580 before it); 196,907 routed (eighth pass) | missed | gse-synth-9, ee06bbc; gse-synth-7, 9404e8a; gse-final-8 |
 | setup at SS with aging, placed | 0 | +6.9 ps placed and +1.7 ps after the balanced tree with the gate-enable change (gse-place-17, gse-balance-17, 6004197); +0.57 ps on the revised RTL at 52% after the balanced tree (gse-balance-15), +5.8 ps placed (the coalescer's selection and merge paths out of the worst 20); +7.1 ps on the frozen netlist at 52% placed by timing, -17.9 ps by wire length | met | gse-balance-15, gse-place-15, 584ed56; gse-place-13; gse-place-12, faab10c |
-| setup at SS with aging, global route | 0 | -279.0 ps with the gate-enable change (TNS -51.1 ns, 169 overflowed tracks), led by the presented entry's exclusion in the coalescer's candidate cycle (220 endpoints), then the rotator's offset select (-92.5 ps) and the merge words' hold multiplexers (-107.0 ps); the merge-word and reset gate-enable paths are gone. -248.6 ps with the burst path and the new tree at 52% (42 overflowed tracks, TNS -19.9 ns), worst the write-combine head's burst mask into the merge-word clock gate enables across the die, then the coalescer's request line into its present flags (-135.0 ps) and the core reset copy into the address generator's gate enables (-123.6 ps); the hit lookup and scatter port paths are gone from the worst. -116.7 ps on the revised RTL with the new tree; -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-21, 6004197; gse-groute-20, d7ee40e; gse-clock-tree52; gse-groute-19, 584ed56 |
+| setup at SS with aging, global route | 0 | -96.8 ps with the candidate-cycle change (TNS -6.4 ns, no overflow), worst inside the coalescer's selector; -279.0 ps with the gate-enable change (TNS -51.1 ns, 169 overflowed tracks), led by the presented entry's exclusion in the coalescer's candidate cycle (220 endpoints), then the rotator's offset select (-92.5 ps) and the merge words' hold multiplexers (-107.0 ps); the merge-word and reset gate-enable paths are gone. -248.6 ps with the burst path and the new tree at 52% (42 overflowed tracks, TNS -19.9 ns), worst the write-combine head's burst mask into the merge-word clock gate enables across the die, then the coalescer's request line into its present flags (-135.0 ps) and the core reset copy into the address generator's gate enables (-123.6 ps); the hit lookup and scatter port paths are gone from the worst. -116.7 ps on the revised RTL with the new tree; -204.8 ps on the revised RTL at 52% (132 overflowed tracks), worst the write-combine hit lookup and the scatter inputs; the coalescer's paths are no longer among the worst | missed | gse-groute-22, ee06bbc; gse-groute-21, 6004197; gse-groute-20, d7ee40e; gse-clock-tree52; gse-groute-19, 584ed56 |
 | setup at SS with aging, routed | 0 | -410.7 ps at 52% with the gate-enable change, extracted, without the ECO (TNS -143.5 ns; worst the presented entry's exclusion in the coalescer's selector, which commit ee06bbc moves out; flow report); -325.0 ps on the revised RTL without the ECO; -261.3 ps in the eighth pass's end-of-life report; sign-off on gse-final-6: -561.7 ps | missed | gse-final-noeco-2, 6004197; gse-final-noeco-1, e21fcea; gse-handoff-1 on gse-final-8, 6c0c82f; gse-signoff-7 |
 | hold at SS and FF | 0 ps | -69.7 ps at FF at 52% without the ECO (host ready inputs; flow report); +17.8 ps at SS and -7.7 ps at FF (2 endpoints) in the eighth pass's end-of-life reports; sign-off on gse-final-6: -130.3 ps at FF | missed | gse-final-noeco-2, 6004197; gse-handoff-1 on gse-final-8; gse-signoff-7 |
 | clock insertion at SS, aged | at most 350 ps (190 to the taps, 130 below them, 30 margin) | 410.3 ps with the new tree routed and extracted at 52% (281.1 ps to the tap, 129.2 ps below it); the global-route estimate was 272.2 ps, about 90 ps optimistic on the trunk. Old tree at 52%: 477.6 ps; eighth pass: 484.6 ps | missed | gse-final-noeco-2, 6004197 (tree of d7ee40e); gse-final-noeco-1; gse-final-8 |
 | clock skew at SS, aged | at most 80 ps | 72.5 ps with the new tree routed and extracted at 52%; 77.6 ps in the eighth pass | met | gse-final-noeco-2, 6004197; gse-final-8, 0ae50b6 |
 | SLVT share | at most 25% of cells | 19.22% (37,854 of 196,907) | met | gse-final-8, 0ae50b6 |
-| global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros, 132 on the revised RTL, 32 with the new clock tree, 42 with the burst path and the new tree, 169 with the gate-enable change | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17; gse-groute-19; gse-clock-tree52, d7ee40e; gse-groute-20, d7ee40e; gse-groute-21, 6004197 |
+| global route overflow | none before detailed route | none at 40%; at 52%, 40,831 placed by wire length, 2,166 placed by timing, 90 with the scatter data pins moved east of the write-combine macros, 132 on the revised RTL, 32 with the new clock tree, 42 with the burst path and the new tree, 169 with the gate-enable change, none with the candidate-cycle change (not yet routed) | open at 52% | gse-groute-15; gse-groute-16, gse-groute-17; gse-groute-18, ac01d17; gse-groute-19; gse-clock-tree52, d7ee40e; gse-groute-20, d7ee40e; gse-groute-21, 6004197 |
 | detailed route violations | none | 19 markers at 52% after 15 passes, all at the index SRAM's lower-left pin edge among hold cells (no ECO or reroute); 1,545 in the revised RTL's route | missed | gse-droute-10, 6004197; gse-droute-9, e21fcea |
 | scan shift, 12 chains, final netlist | every chain flushes | 12 of 12 (25,031 flops) | met | gse-final-8, 0ae50b6 |
 | four-state reset, control outputs | none unknown | 12 of 12 known (also on the revised RTL's synthesis) | met | gse-final-8, 0ae50b6 |
@@ -97,8 +97,8 @@ Closed:
   head_valid, each unit registers its own gate reset, and the coalescer's compares read a core-side copy of the
   request registers. At global route (gse-groute-21) none of the three former worst paths fails.
 - The presented entry is left out at the end of the rank selector's candidate cycle (commit ee06bbc), with the same
-  candidates in every cycle; function checks pass (rev55-function). Its flow run had not reached global route when
-  this was written.
+  candidates in every cycle; function checks pass (rev55-function). At global route (gse-groute-22) setup is
+  -96.8 ps (was -279.0) with no overflowed track; its detailed route was started at the end of the session.
 
 Open:
 
