@@ -151,9 +151,9 @@ row hit go first, and within each of the two groups the order of the ranks rotat
 works from state that is one or two cycles old, so a request that closely follows a grant can be placed out of
 this order. The policy affects only the order of requests and the performance, never the outcome.
 
-Write data follows on ``mc_wr`` in the order in which the write requests were granted, one beat per write. Read
-data returns on ``mc_rd`` in any order, one beat per read request, identified by the request's tag. The controller
-holds a beat while ``mc_rd_ready`` is low.
+Write data follows on ``mc_wr`` in the order in which the write requests were granted, one beat per write. A write's
+``mc_wr`` beat is presented no earlier than the cycle after its grant. Read data returns on ``mc_rd`` in any order,
+one beat per read request, identified by the request's tag. The controller holds a beat while ``mc_rd_ready`` is low.
 
 Descriptors
 -----------
@@ -211,8 +211,8 @@ A gather of ``n`` elements returns ``ceil(n / 8)`` beats on ``host_rd``. Element
 has ``host_rd_last`` set. Lines leave in element order, and descriptors' lines leave in descriptor order.
 
 A scatter of ``n`` elements takes ``ceil(n / 8)`` beats from ``host_wr``, laid out the same way. The unused words
-of the last beat are ignored. The engine takes a scatter's beats only while it executes that scatter, so the host
-may send them at any time after the descriptor.
+of the last beat are ignored. The engine may take up to two beats of a scatter before it starts that scatter, and
+takes the rest while it executes it, so the host may send them at any time after the descriptor.
 
 Address map
 -----------
@@ -275,8 +275,8 @@ On read, the syndrome ``s`` is the XOR of the received ``c[6:0]`` and those reco
      - 0
      - uncorrectable (double error)
 
-A word that arrives with an uncorrectable error keeps an error mark wherever it is stored. When such a word is
-written back to DRAM, its check bits 0 and 1 are inverted after encoding (poison), so that it reads back as
+A word that arrives with an uncorrectable error keeps an error mark wherever it is stored. Such a word is written back
+to DRAM with its received data bits, and check bits 0 and 1 inverted after encoding (poison), so that it reads back as
 uncorrectable.
 
 Gathers
@@ -294,11 +294,13 @@ of the outcome, except as stated under Ordering and collisions. Data is correcte
 Scatters
 --------
 
-Each element is written to its address. Words of a burst that the scatter does not write keep their values in
-DRAM: the engine reads such a burst, merges its elements and writes the whole burst back (read-merge-rewrite).
-Bursts that the scatter writes in full are written without a read. A word that the read returns with an
-uncorrectable error and that no element overwrites is written back poisoned. For VSI, an element whose index has
-an uncorrectable error is dropped (not written), and its data beat is still consumed.
+Each element is written to its address. Words of a burst that the scatter does not write keep their values in DRAM:
+the engine reads such a burst, merges its elements and writes the whole burst back (read-merge-rewrite). Bursts that
+the scatter writes in full are written without a read while fewer than 56 lines of the write-combine buffer are
+partial at once. Beyond that, partial lines are evicted through read-merge-rewrite, so a burst can be read and written
+more than once. A burst that the scatter writes in full more than once may be read first. A word that the read returns
+with an uncorrectable error and that no element overwrites is written back poisoned. For VSI, an element whose index
+has an uncorrectable error is dropped (not written), and its data beat is still consumed.
 
 Completions
 -----------
@@ -313,7 +315,8 @@ Every descriptor gets one completion, in descriptor order.
    * - 7:0
      - id of the descriptor
    * - 8
-     - error: an uncorrectable word was met (gather data, an index, or a read-merge-rewrite read)
+     - error: an uncorrectable word that an element or its index uses, or any uncorrectable word of a
+       read-merge-rewrite read, even one that an element overwrites
    * - 9
      - invalid kind (3 or 7); no element was executed
    * - 15:10
@@ -383,10 +386,12 @@ Ordering and collisions
 Throughput and latency
 ----------------------
 
-With a controller that grants every request and returns data without stalls, the engine sustains:
+With a controller that grants every request and returns each read without stalls within 100 cycles of its grant,
+the engine sustains:
 
-- ``LANES`` gather elements per cycle on a strided or indexed gather that needs at most one request per cycle (a
-  16-byte stride, four elements to a burst, gives 1000 per kcycle for each lane),
+- min(``LANES``, 4) gather elements per cycle on a strided or indexed gather that needs at most one request per
+  cycle, because dense lines leave at most one every two cycles (a 16-byte stride, four elements to a burst, gives
+  1000 per kcycle for each of those lanes),
 - one dense line every two cycles on a contiguous gather, aligned or at a word offset, whatever ``LANES`` is,
 - one column request per cycle on a gather with a 64-byte stride,
 - one write-combine merge (one completed 64-byte line of a contiguous scatter) every two cycles.
@@ -422,11 +427,13 @@ several ``apb_clk`` cycles after the access phase begins. Registers are 32 bits,
    * - 0x004
      - ``CTRL``
      - RW
-     - bit 0 ``HALT``: while 1, no new descriptor starts; started ones finish. Reset 0
+     - bit 0 ``HALT``: while 1, no new descriptor starts; started ones finish. Reset 0. Bits 31:1 read 0, and
+       writes to them are ignored
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 busy (a descriptor is queued or executing), bits 7:4 descriptors queued (0 to 8)
+     - bit 0 busy (a descriptor is queued or executing; busy may be 0 while completions wait on ``host_cpl``),
+       bits 7:4 descriptors waiting to start (0 to 8), other bits read 0
    * - 0x010
      - ``CORRECTED``
      - RW
@@ -474,15 +481,16 @@ Edges are counted from the first rising edge of the clock after the reset input 
 the outputs are cleared is dropped with the rest of the traffic, and no port accepts a transfer while the logic
 behind it is in reset.
 
-- ``core_rst_n`` alone clears the engine: queued and executing descriptors are dropped without completions, and
-  ``CTRL`` and the counters return to their reset values. The DRAM controller shares this reset and abandons the
-  engine's requests. While the core is in reset, ``host_desc_ready``, ``host_wr_ready`` and ``mc_rd_ready`` are
-  low and ``host_rd_valid``, ``host_cpl_valid``, ``mc_req_valid`` and ``mc_wr_valid`` are low. An APB access
-  during a core reset ends with ``apb_pslverr`` and has no effect. The ready and valid output registers are
-  cleared one cycle before the rest of the core, so a beat taken at that edge is taken before the reset and is
+- ``core_rst_n`` alone clears the engine: queued and executing descriptors are dropped without completions, and ``CTRL``
+  and the counters return to their reset values. The DRAM controller shares this reset and abandons the engine's
+  requests. While the core is in reset, ``host_desc_ready``, ``host_wr_ready`` and ``mc_rd_ready`` are low and
+  ``host_rd_valid``, ``host_cpl_valid``, ``mc_req_valid`` and ``mc_wr_valid`` are low. An APB access during a core
+  reset ends with ``apb_pslverr`` and has no effect. An APB access that overlaps the start or the end of a core reset
+  ends either with ``apb_pslverr`` and no effect, or normally with its effect. The ready and valid output registers
+  are cleared one cycle before the rest of the core, so a beat taken at that edge is taken before the reset and is
   then dropped with the other traffic.
-- ``apb_rst_n`` alone clears the APB side of the crossing and the core side of its handshake. An access in progress
-  is abandoned, and ``apb_pready`` and ``apb_pslverr`` stay low until the next access is answered. ``CTRL``, the
-  counters and all traffic are unaffected.
+- ``apb_rst_n`` alone clears the APB side of the crossing and the core side of its handshake. An access in progress is
+  abandoned. A write that has already crossed into ``core_clk`` may still take effect. ``apb_pready`` and
+  ``apb_pslverr`` stay low until the next access is answered. ``CTRL``, the counters and all traffic are unaffected.
 
 In test mode (``scan_mode`` high) the internal resets are held inactive and the clock gates pass the clock.

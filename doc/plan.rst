@@ -82,7 +82,7 @@ Throughput and latency
 ----------------------
 
 The sustained rates follow from the narrowest resource on each path. They hold with a controller that grants every
-request and returns data without stalls, and they are given at ``LANES`` 2.
+request and returns each read without stalls within 100 cycles of its grant, and they are given at ``LANES`` 2.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +111,10 @@ request and returns data without stalls, and they are given at ``LANES`` 2.
      - 0.5
      - 500
 
-The element rate of strided and indexed descriptors follows the lanes, 1000 per kcycle for each. Eight elements at
-two per cycle would take four cycles, so a dense line and a merge every two cycles need the burst path, and with it
-these two rates do not depend on ``LANES``.
+The element rate of strided and indexed descriptors follows the lanes, 1000 per kcycle for each of at most four,
+because every gather element goes into a dense line and dense lines leave at most one every two cycles. Eight
+elements at two per cycle would take four cycles, so a dense line and a merge every two cycles need the burst path,
+and with it these two rates do not depend on ``LANES``.
 
 The write-combine macros are single-port and have no bit mask, so their budget is counted per line. A contiguous
 scatter uses no macro cycle. A random scatter costs a read and a write per merge into a line held in the macros,

@@ -125,7 +125,8 @@ Open:
   clock-gate enable that changes only power (apb_regs_counter.sv:17). The testbench may not reach inside the
   design and the mutants are built without the RTL's assertions, so no idle-activity assertion can catch the
   second.
-- A sparse scatter reaches 102 elements per kcycle against a ceiling of 500, limited by the merge reads in flight.
+- A sparse scatter reaches 102 elements per kcycle against a ceiling of 500, with every read returned 24 cycles
+  after its grant, limited by the merge reads in flight.
 - The model of the table checks the plan's pipeline; the RTL chose otherwise in three places (rotating rank order,
   writes outside the table, the lookup's bypass), which the testbench covers.
 - One `make signoff` takes about 13 hours (runs/gse-signoff-time.rst), longer than a working session, so passes are
