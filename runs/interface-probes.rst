@@ -34,6 +34,10 @@ Findings
    * - probe-latency-L
      - the four workload figures at ``LANES`` 2 with every read returned L cycles after its grant
      - see the table below
+   * - probe-completion-error
+     - a double error seeded in one word of each burst: an unused word of a gather (a), a word that a scatter
+       overwrites (b), a word that it keeps (c), a word of an index burst outside the list (d), a gathered word (e)
+     - completion bit 8 clear for a and d, set for b, c and e
    * - probe-write-data
      - a monitor counting ``mc_wr`` beats presented while no granted write was waiting, over the scatters,
        stalls, workload and both random runs
@@ -96,5 +100,5 @@ What was not probed
 
 The register read values (``CTRL`` bits 31:1 and the unused ``STATUS`` bits) were read from the register decode
 of ``apb_regs``. The poisoned write-back keeps the received data bits in the reference model of the testbench,
-against which the ``ecc`` run compares memory. The new wording of completion bit 8, of the APB reset's abandoned
-access and of an APB access that overlaps a core reset was not probed here.
+against which the ``ecc`` run compares memory. The new wording of the APB reset's abandoned access and of an APB
+access that overlaps a core reset was not probed here.

@@ -137,4 +137,4 @@ rev56-function,2026-12-23,50ca941,function checks of the rotator's select copies
 gse-droute-10,2026-12-23,6004197,droute of gse-groute-21 on 10 threads (6442 s; 19 markers at the index SRAM's pin edge),,,,,19,,
 gse-final-noeco-2,2026-12-23,6004197,final stage on gse-droute-10 without the ECO (extracted; clock insertion 410.3 ps and skew 72.5 ps; 18112 slew violators),-410.7,-143455,-69.7,,19,34349,
 gse-groute-22,2026-12-24,ee06bbc,groute of the candidate-cycle change at 52% (no overflow; worst an entry's valid flag into the candidate fields),-96.8,-6447,-12.8,0,,34665,199359
-interface-probes,2026-12-24,50ca941,function probes of the interface specification (halt beats; 55 and 56 bursts written word by word; stride -8 at LANES 6; read latency 1 to 128; mc_wr after grant; all BENCH PASS),,,,,,,
+interface-probes,2026-12-24,50ca941,function probes of the interface specification (halt beats; 55 and 56 bursts written word by word; stride -8 at LANES 6; read latency 1 to 128; mc_wr after grant; completion error bit; all BENCH PASS),,,,,,,
