@@ -389,9 +389,10 @@ Throughput and latency
 With a controller that grants every request and returns each read without stalls within 100 cycles of its grant,
 the engine sustains:
 
-- min(``LANES``, 4) gather elements per cycle on a strided or indexed gather that needs at most one request per
-  cycle, because dense lines leave at most one every two cycles (a 16-byte stride, four elements to a burst, gives
-  1000 per kcycle for each of those lanes),
+- min(``LANES``, 4) gather elements per cycle on a strided gather that needs at most one request per cycle, because
+  dense lines leave at most one every two cycles (a 16-byte stride, four elements to a burst, gives 1000 per kcycle
+  for each of those lanes), and the same on such an indexed gather at ``LANES`` 2. Above two lanes an indexed gather
+  can be slower, because the index ring has a single port and takes two write cycles for each index burst,
 - one dense line every two cycles on a contiguous gather, aligned or at a word offset, whatever ``LANES`` is,
 - one column request per cycle on a gather with a 64-byte stride,
 - one write-combine merge (one completed 64-byte line of a contiguous scatter) every two cycles.

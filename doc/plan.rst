@@ -111,8 +111,9 @@ request and returns each read without stalls within 100 cycles of its grant, and
      - 0.5
      - 500
 
-The element rate of strided and indexed descriptors follows the lanes, 1000 per kcycle for each of at most four,
-because every gather element goes into a dense line and dense lines leave at most one every two cycles. Eight
+The element rate of strided descriptors follows the lanes, 1000 per kcycle for each of at most four, because every
+gather element goes into a dense line and dense lines leave at most one every two cycles. Indexed descriptors reach
+it at two lanes, and above two lanes they can be slower, because the index ring has a single port. Eight
 elements at two per cycle would take four cycles, so a dense line and a merge every two cycles need the burst path,
 and with it these two rates do not depend on ``LANES``.
 
