@@ -138,3 +138,4 @@ gse-droute-10,2026-12-23,6004197,droute of gse-groute-21 on 10 threads (6442 s; 
 gse-final-noeco-2,2026-12-23,6004197,final stage on gse-droute-10 without the ECO (extracted; clock insertion 410.3 ps and skew 72.5 ps; 18112 slew violators),-410.7,-143455,-69.7,,19,34349,
 gse-groute-22,2026-12-24,ee06bbc,groute of the candidate-cycle change at 52% (no overflow; worst an entry's valid flag into the candidate fields),-96.8,-6447,-12.8,0,,34665,199359
 interface-probes,2026-12-24,50ca941,function probes of the interface specification (halt beats; 55 and 56 bursts written word by word; stride -8 at LANES 6; read latency 1 to 128; mc_wr after grant; completion error bit; all BENCH PASS),,,,,,,
+indexed-gather-rate,2026-12-24,50ca941,function probes of the indexed gather rate (VLI of 40000 with each group of eight indices reversed; LANES 2/3/4/6 at read latency 1/24/100; 2000 at LANES 2; 2824-2986 at 3; 3396-3764 at 4; 3620-3660 at 6; all BENCH PASS),,,,,,,
