@@ -703,10 +703,13 @@ Every run checks each line against the read-to-line bound.
      - single and double errors in gather data, index lines and partial-line reads, poison read back
    * - ``order``
      - scatter then gather on one array, contiguous scatter then indexed scatter and indexed gather on an index
-       array, a 64-byte stride gather in one rank with a grant in every cycle (each tag granted once)
+       array, a 64-byte stride gather in one rank with a grant in every cycle (each tag granted once); the pick
+       order in two ranks: twelve one-burst gathers, all row misses, granted one at a time from settled state,
+       each grant to the oldest read left, also when younger reads take the entries of older ones
    * - ``core_reset``, ``apb_reset``
      - each reset alone in mid-traffic, no port accepting in reset, an access in the first cycle after each
-       reset ends
+       reset ends; a core reset while ungranted gather reads fill the row-hit table, after which no request is
+       presented until a new descriptor comes
    * - ``apb``
      - registers, ``HALT``, counters, unmapped address
    * - ``latency``

@@ -37,6 +37,9 @@ module gse_mc_model
   bit          newest_first;             // in-order mode returns the youngest ready read first
   int unsigned withheld [burst_addr_t];  // write presentations of a burst still to be refused
   burst_addr_t return_plan [$];          // bursts to return next, in this order
+  int unsigned grants_allowed;           // grants to give whatever grant_percent says, one per presentation
+  bit          reblock_after_grant;      // the blocked ranks return with the next grant
+  logic [3:0]  reblock_ranks;
 
   // MEMORY AND STATISTICS
   burst_t      memory [burst_addr_t];
@@ -61,6 +64,8 @@ module gse_mc_model
   longint      last_grant;                // cycle of the latest grant
   bit          read_after_grant [burst_addr_t];  // the read was granted in the cycle after another grant
   logic [7:0]  spurious_tags [$];
+  bit          logging_grants;
+  burst_addr_t grant_log [$];            // granted bursts in grant order, while logging_grants
   int unsigned reversed_reads;           // reads returned ahead of an older read of their burst
   logic [7:0]  reset_read_tags [$];      // reads held when the last core reset came
   int unsigned reset_write_count;        // writes without data held then
@@ -107,6 +112,10 @@ module gse_mc_model
     rank_blocked = '0;
     writes_refused = 0;
     newest_first = 0;
+    grants_allowed = 0;
+    reblock_after_grant = 0;
+    reblock_ranks = '0;
+    logging_grants = 0;
     withheld_total = 0;
     reversed_reads = 0;
     reset_write_count = 0;
@@ -174,6 +183,33 @@ module gse_mc_model
   // Returns exactly these bursts next, one after the other, and nothing else until the list is done
   function automatic void plan_returns(burst_addr_t bursts [$]);
     return_plan = bursts;
+  endfunction
+
+  // Makes the blocked ranks available and grants the first request presented after that, whatever grant_percent
+  // says; the ranks are blocked again from the edge of that grant on
+  function automatic void grant_one_unblocked();
+    reblock_ranks = rank_blocked;
+    rank_blocked = '0;
+    reblock_after_grant = 1;
+    grants_allowed = 1;
+  endfunction
+
+  // Starts a new list of the granted bursts, in grant order
+  function automatic void start_grant_log();
+    logging_grants = 1;
+    grant_log.delete();
+  endfunction
+
+  function automatic void stop_grant_log();
+    logging_grants = 0;
+  endfunction
+
+  function automatic int unsigned grant_log_size();
+    return grant_log.size();
+  endfunction
+
+  function automatic burst_addr_t grant_log_at(int unsigned position);
+    return grant_log[position];
   endfunction
 
   function automatic int unsigned withheld_left(burst_addr_t burst);
@@ -492,13 +528,20 @@ module gse_mc_model
         if (!avail_history[(now - 2) % 4][mc_req_rank]) begin
           report($sformatf("request for rank %0d, which was not available two cycles earlier", mc_req_rank));
         end
-        grant = avail[mc_req_rank] && random_percent(grant_percent) && !(mc_req_write && writes_refused);
+        grant = avail[mc_req_rank] && (grants_allowed != 0 || random_percent(grant_percent)) &&
+                !(mc_req_write && writes_refused);
         if (mc_req_write && withheld_left(request_burst()) != 0) begin
           grant = 0;
           withheld[request_burst()]--;
           withheld_total++;
         end
         if (grant) begin
+          if (grants_allowed != 0) grants_allowed--;
+          if (reblock_after_grant) begin
+            rank_blocked = reblock_ranks;
+            reblock_after_grant = 0;
+          end
+          if (logging_grants) grant_log.push_back(request_burst());
           open_row({mc_req_rank, mc_req_subch, mc_req_bank}, mc_req_row);
           if (mc_req_write) take_write(request_burst(), now);
           else take_read(request_burst(), mc_req_tag, now);

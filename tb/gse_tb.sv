@@ -1656,6 +1656,59 @@ module gse_tb;
     // the same under random traffic
     for (int k = 0; k < 30; k++) random_descriptor(0);
     wait_idle();
+
+    pick_order(1, 16'h0600);
+    pick_order(2, 16'h0601);
+  endtask
+
+  // PICK ORDER
+  // The interface specification (Handshakes) picks, within a rank, gather reads that are row hits before row misses,
+  // and the oldest first among equals, from state one or two cycles old; a request that is not granted may be replaced
+  // in the next cycle. Eight one-burst gathers wait while the controller makes no rank available: the eight consecutive
+  // bursts of a row that no other request of the run uses, each in a bank and sub-channel of its own, so none of them
+  // is a row hit. Each gather is a descriptor of its own, so each read is older than the next, and none has the same
+  // age as another, for which the specification gives no order. Twenty cycles after the last change the ranks become
+  // available until the first request presented is granted, so every grant goes to a first pick made from settled
+  // state. After four grants four more gathers add the next four bursts of the row, in four other bank and sub-channel
+  // pairs, younger than the four reads left but in the table entries that the granted ones freed. Every grant must go
+  // to the oldest read left, which is the address order of the twelve bursts.
+  task automatic pick_order(int unsigned rank, logic [15:0] row);
+    logic [36:0] base;
+    burst_addr_t expected;
+    int unsigned waited;
+    wait_idle();
+    full_speed();
+    set_controller(0, 24, 24, 0, 100, 100, 0);
+    u_mc.block_ranks(4'b1111);
+    u_mc.start_grant_log();
+    base = window(rank, row);
+    for (int k = 0; k < 8; k++) model.send(KIND_VL, 8, base + 37'(k * 64), 37'd0);
+    cycles(80);
+    for (int unsigned k = 0; k < 12; k++) begin
+      if (k == 4) begin
+        for (int b = 8; b < 12; b++) model.send(KIND_VL, 8, base + 37'(b * 64), 37'd0);
+        cycles(80);
+      end
+      u_mc.grant_one_unblocked();
+      waited = 0;
+      while (u_mc.grant_log_size() <= k && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      expected = base[36:6] + 31'(k);
+      if (u_mc.grant_log_size() != k + 1) begin
+        fail($sformatf("pick order in rank %0d: %0d grants after allowing %0d", rank, u_mc.grant_log_size(), k + 1));
+        break;
+      end else if (u_mc.grant_log_at(k) != expected) begin
+        fail($sformatf("pick order in rank %0d: grant %0d went to burst %h, expected the oldest read left, burst %h",
+                       rank, k, u_mc.grant_log_at(k), expected));
+      end
+      cycles(20);
+    end
+    u_mc.stop_grant_log();
+    u_mc.block_ranks(4'b0000);
+    full_speed();
+    wait_idle();
   endtask
 
   // Read data is held back until every burst of an aligned contiguous gather is granted, then returned youngest
@@ -1970,6 +2023,28 @@ module gse_tb;
       heavy_stalls();
       for (int k = 0; k < 10; k++) random_descriptor(0);
       model.send(KIND_VL, 200, window(2, 16'h102), 37'd0);
+      wait_idle();
+    end
+
+    // A reset while the row-hit table holds gather reads that the controller has not granted. The interface
+    // specification (Resets) drops queued and executing descriptors and has the controller abandon the engine's
+    // requests, so with no descriptor after the reset the request port stays quiet.
+    for (int round = 0; round < 2; round++) begin
+      int unsigned presented;
+      set_host(100, 100, 100, 100);
+      set_controller(0, 24, 24, 0, 100, 100, 0);
+      model.send(KIND_VLS, 48, window(round, 16'h103), 37'd24);
+      model.send(KIND_VL, 100, window(round + 1, 16'h103) + 37'h1008, 37'd0);
+      cycles(150 + round * 50);
+      if (!mc_req_valid) fail("no request stood at the port when the core reset came, so the case tests nothing");
+      core_reset_pulse(5);
+      full_speed();
+      presented = u_mc.presented_total();
+      cycles(200);
+      if (u_mc.presented_total() != presented) begin
+        fail($sformatf("a request stood at the port in %0d cycles after a core reset, with no descriptor since",
+                       u_mc.presented_total() - presented));
+      end
       wait_idle();
     end
 
