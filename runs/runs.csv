@@ -139,3 +139,6 @@ gse-final-noeco-2,2026-12-23,6004197,final stage on gse-droute-10 without the EC
 gse-groute-22,2026-12-24,ee06bbc,groute of the candidate-cycle change at 52% (no overflow; worst an entry's valid flag into the candidate fields),-96.8,-6447,-12.8,0,,34665,199359
 interface-probes,2026-12-24,50ca941,function probes of the interface specification (halt beats; 55 and 56 bursts written word by word; stride -8 at LANES 6; read latency 1 to 128; mc_wr after grant; completion error bit; all BENCH PASS),,,,,,,
 indexed-gather-rate,2026-12-24,50ca941,function probes of the indexed gather rate (VLI of 40000 with each group of eight indices reversed; LANES 2/3/4/6 at read latency 1/24/100; 2000 at LANES 2; 2824-2986 at 3; 3396-3764 at 4; 3620-3660 at 6; all BENCH PASS),,,,,,,
+bench-faults-probe,2026-12-26,55b4678,function probe of the two added cases on RTL copies with one fault each (lost reset of an entry's valid flag: core_reset fails; youngest[i] inverted in the age update: order fails; fault-free RTL passes both),,,,,,,
+bench-faults-function,2026-12-26,55b4678,function checks with the pick-order and post-reset cases (bench 16/16; coverage 99.80% and 99.69%; mutants 28 of 30 and 20 of 20),,,,,,,
+bench-faults-gatesim,2026-12-26,55b4678,gate-level simulation of the 12 runs on the netlist of make synth (12 of 12 pass from four starts; final netlist item fails: no routed database on this machine),,,,,,,

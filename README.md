@@ -28,20 +28,20 @@ extracted database without the ECO stage (gse-droute-10 and gse-final-noeco-2, f
 table quotes for routing and the clock. The new clock tree (commit d7ee40e) has been run to global route on the revised
 netlist (gse-clock-tree52) and on the netlist with the burst path (gse-synth-7 to gse-groute-20). Two RTL changes followed (commit 6004197, gate enables
 and the request copy, run to global route as gse-synth-8 to gse-groute-21; commit ee06bbc, the candidate cycle of the
-rank selector). Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on the RTL of
-commit ee06bbc (run rev55-function). Items marked open are listed
+rank selector). Function figures come from `signoff run --only lock,design,bench,mutants,coverage` on commit
+55b4678 (run bench-faults-function: the RTL of commit 50ca941 with the bench's pick-order and post-reset cases). Items marked open are listed
 in `signoff/pending` or below.
 
 | target | specification | measured | status | run, commit |
 |---|---|---|---|---|
-| RTL bench, 12 runs | BENCH PASS | all pass | met | rev55-function, ee06bbc |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | met | rev55-function, ee06bbc |
-| coverage (lines, branches) | 90%, 90% | 99.79%, 99.69% | met | rev55-function, ee06bbc |
-| gather elements per kcycle | 2000 at LANES 2 | 2000 | met | rev55-function, ee06bbc |
-| dense lines per kcycle | 500 | 500 | met | rev55-function, ee06bbc |
-| column requests per kcycle | 1000 | 1000 | met | rev55-function, ee06bbc |
-| write-combine merges per kcycle | 500 | 500 | met | rev55-function, ee06bbc |
-| read to dense line | at most 10 cycles from acceptance | 10 (11 from first presentation, reported) | met | rev55-function, ee06bbc |
+| RTL bench, 12 runs | BENCH PASS | all pass | met | bench-faults-function, 55b4678 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | met | bench-faults-function, 55b4678 |
+| coverage (lines, branches) | 90%, 90% | 99.80%, 99.69% | met | bench-faults-function, 55b4678 |
+| gather elements per kcycle | 2000 at LANES 2 | 2000 | met | bench-faults-function, 55b4678 |
+| dense lines per kcycle | 500 | 500 | met | bench-faults-function, 55b4678 |
+| column requests per kcycle | 1000 | 1000 | met | bench-faults-function, 55b4678 |
+| write-combine merges per kcycle | 500 | 500 | met | bench-faults-function, 55b4678 |
+| read to dense line | at most 10 cycles from acceptance | 10 (11 from first presentation, reported) | met | bench-faults-function, 55b4678 |
 | starting utilization | 52% | 51.6% on the current RTL (the core's height is set by the register-file column on the macro grid), not yet routed; 40% in the eighth pass | open | gse-synth-9, ee06bbc; gse-final-8, 0ae50b6 |
 | die area | at most 54,100 um2 | 69,242 um2 (eighth pass); 53,061 um2 for the frozen netlist at 52%; 56,905 um2 for the revised netlist at 52%; 59,542 um2 with the burst path at 52%; 60,883 um2 (309.7 x 196.6 um) on the current RTL | missed | gse-final-8; gse-synth-5, faab10c; gse-synth-6, 1841eda; gse-synth-7, 9404e8a; gse-synth-9, ee06bbc |
 | placed cells (fill and taps aside) | about 50,000 (estimate) | 150,613 synthesized on the current RTL (145,012 with the burst path, 135,580 before it); 196,907 routed (eighth pass) | missed | gse-synth-9, ee06bbc; gse-synth-7, 9404e8a; gse-final-8 |
@@ -99,6 +99,11 @@ Closed:
 - The presented entry is left out at the end of the rank selector's candidate cycle (commit ee06bbc), with the same
   candidates in every cycle; function checks pass (rev55-function). At global route (gse-groute-22) setup is
   -96.8 ps (was -279.0) with no overflowed track; its detailed route was started at the end of the session.
+- The bench checks that no request is presented after a core reset until a new descriptor comes, and the pick
+  order within a rank (oldest read first among row misses, granted one at a time from settled state); each case
+  fails on a copy of the RTL with a one-line fault that every run had passed before (runs/bench-faults.rst).
+  Gate-level simulation of all twelve runs passes on the netlist of `make synth` (bench-faults-gatesim); the final
+  netlist was not simulated, since no routed database exists on this machine.
 
 Open:
 
